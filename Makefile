@@ -1,0 +1,40 @@
+# ============================================================
+# Makefile : build, test and sign-off of the read combiner
+# ============================================================
+
+NUM_THREADS ?= 4
+LEVELS      := rdc_chan rdc_top
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: ci check bench formal own-checks signoff clean
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+ci: check chan-place chan-check early
+
+check:
+	signoff lock
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench -j $(NUM_THREADS) \
+	  --out $(BUILD_DIR)/signoff/$(level).ci &&) true
+
+early: chan-place top-synth
+	signoff run signoff/rdc_chan.toml --early $(BUILD_DIR)/rdc_chan/placed.odb -j $(NUM_THREADS)
+	signoff run signoff/rdc_top.toml --early $(BUILD_DIR)/rdc_top/synth.v -j $(NUM_THREADS)
+
+# ------------------------------------------------------------
+# Own verification
+# ------------------------------------------------------------
+formal:
+	sby -f -d $(BUILD_DIR)/formal/rdc_match formal/rdc_match.sby
+
+# ------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------
+signoff: chan-place top-place
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(NUM_THREADS) &&) true
+
+clean:
+	rm -rf $(BUILD_DIR)/*

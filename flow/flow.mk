@@ -1,0 +1,174 @@
+# ============================================================
+# flow.mk : synthesis to placement of rdc_chan and rdc_top
+# ============================================================
+
+FLOW_DIR    ?= flow
+BUILD_DIR   ?= build
+RTL_DIR     ?= rtl
+NUM_THREADS ?= 4
+
+RTL_FILES    = $(sort $(wildcard $(RTL_DIR)/*.sv))
+YOSYS        = yosys -c
+PYTHON_STAGE = openroad -python -exit
+TCL_STAGE    = openroad -no_init -exit
+
+export FLOW_HOME NUM_THREADS
+
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------
+# Settings of rdc_chan, by stage
+# ------------------------------------------------------------
+rdc_chan.synth        := KEEP_MODULES="rdc_lookup_in rdc_match rdc_waiter rdc_bgq rdc_retire rdc_chan_regs" \
+                         BLACKBOXES="" CLOCK_PERIOD=1250
+rdc_chan.floorplan    := UTILIZATION=52 MACRO_GAP=1.08 CORE_MARGIN=2.16
+rdc_chan.macros       := MACRO_GAP=1.08
+rdc_chan.pins         := PIN_CORNER=2.16
+rdc_chan.taps         := KEEPOUT=5 MACRO_HALO=2.7
+rdc_chan.pdn          :=
+rdc_chan.global_place := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6 PLACE_DENSITY=0.60
+rdc_chan.scan         := SCAN_CHAINS="clk=0,1,2,3,4,5,6,7" SCAN_DIRECTION=east
+rdc_chan.place        := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6
+rdc_chan.views        := $(BUILD_DIR)/rdc_chan/rdc_chan.lef $(BUILD_DIR)/rdc_chan/rdc_chan.slow.lib \
+                         $(BUILD_DIR)/rdc_chan/rdc_chan.fast.lib
+
+# ------------------------------------------------------------
+# Settings of rdc_top, by stage
+# ------------------------------------------------------------
+rdc_top.block_libs    := BLOCK_LIB_SLOW=$(BUILD_DIR)/rdc_chan/rdc_chan.slow.lib \
+                         BLOCK_LIB_FAST=$(BUILD_DIR)/rdc_chan/rdc_chan.fast.lib
+
+rdc_top.synth         := KEEP_MODULES="rdc_client_in rdc_return rdc_xbar rdc_sched_out rdc_apb rdc_reset" \
+                         BLACKBOXES="rdc_chan" CLOCK_PERIOD=1250
+rdc_top.strips        := NORTH_STRIP=30 SOUTH_STRIP=90 WEST_STRIP=30 EAST_STRIP=4.32 CHANNEL=12
+rdc_top.floorplan     := BLOCK_LEF=$(BUILD_DIR)/rdc_chan/rdc_chan.lef CORE_MARGIN=2.16 $(rdc_top.strips)
+rdc_top.macros        := STAGING_CHANNEL=30 STAGING_GAP=4.32 $(rdc_top.strips)
+rdc_top.pins          := PIN_CORNER=4.32
+rdc_top.taps          := KEEPOUT=5 MACRO_HALO=1.08
+rdc_top.pdn           :=
+rdc_top.global_place  := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.60 $(rdc_top.block_libs)
+rdc_top.scan          := SCAN_CHAINS="clk=0,1,2,3,4,5,6,7 apb_pclk=8" SCAN_DIRECTION=west PARTITION=rdc_chan
+rdc_top.place         := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top.block_libs)
+
+# ------------------------------------------------------------
+# Content-hashed stages
+# ------------------------------------------------------------
+# A stage reruns when the hash of its input files and settings changes,
+# never for a newer date alone: the hash file is rewritten only when its
+# content differs, and the stage's output depends on that file alone.
+# Arguments: level, stage, output, input files, settings, command.
+define stage
+$(BUILD_DIR)/$(1)/$(2).hash: $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(4); echo '$(5)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(3): $(BUILD_DIR)/$(1)/$(2).hash
+	@echo "== $(1) $(2)"
+	@env $(5) $(6) > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || \
+	  { tail -40 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+	@if grep -E "STA-[0-9]+\].*not found" $(BUILD_DIR)/$(1)/$(2).log; then \
+	  echo "error: $(1) $(2): a constraint matches nothing"; rm -f $(3); exit 1; fi
+endef
+
+FORCE:
+
+# ------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------
+# Arguments: level, extra inputs of the floorplan, extra inputs of the
+# timing stages.
+define level
+$(call stage,$(1),synth,$(BUILD_DIR)/$(1)/synth.v,\
+  $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/libraries.tcl $(RTL_FILES),\
+  DESIGN=$(1) OUT_DIR=$(BUILD_DIR)/$(1) RTL_FILES="$(RTL_FILES)" $($(1).synth),\
+  $(YOSYS) $(FLOW_DIR)/synth.tcl)
+
+$(call stage,$(1),floorplan,$(BUILD_DIR)/$(1)/floorplan.odb,\
+  $(BUILD_DIR)/$(1)/synth.v $(FLOW_DIR)/stage.py $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/$(1)/floorplan.py $(2),\
+  NETLIST=$(BUILD_DIR)/$(1)/synth.v OUT=$(BUILD_DIR)/$(1)/floorplan.odb $($(1).floorplan),\
+  $(PYTHON_STAGE) $(FLOW_DIR)/$(1)/floorplan.py)
+
+$(call stage,$(1),macros,$(BUILD_DIR)/$(1)/macros.odb,\
+  $(BUILD_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/$(1)/macros.py,\
+  IN=$(BUILD_DIR)/$(1)/floorplan.odb OUT=$(BUILD_DIR)/$(1)/macros.odb $($(1).macros),\
+  $(PYTHON_STAGE) $(FLOW_DIR)/$(1)/macros.py)
+
+$(call stage,$(1),pins,$(BUILD_DIR)/$(1)/pins.odb,\
+  $(BUILD_DIR)/$(1)/macros.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/$(1)/pins.py,\
+  IN=$(BUILD_DIR)/$(1)/macros.odb OUT=$(BUILD_DIR)/$(1)/pins.odb $($(1).pins),\
+  $(PYTHON_STAGE) $(FLOW_DIR)/$(1)/pins.py)
+
+$(call stage,$(1),taps,$(BUILD_DIR)/$(1)/taps.odb,\
+  $(BUILD_DIR)/$(1)/pins.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/taps.tcl,\
+  IN=$(BUILD_DIR)/$(1)/pins.odb OUT=$(BUILD_DIR)/$(1)/taps.odb $($(1).taps),\
+  $(TCL_STAGE) $(FLOW_DIR)/taps.tcl)
+
+$(call stage,$(1),pdn,$(BUILD_DIR)/$(1)/pdn.odb,\
+  $(BUILD_DIR)/$(1)/taps.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/$(1)/pdn.tcl,\
+  IN=$(BUILD_DIR)/$(1)/taps.odb OUT=$(BUILD_DIR)/$(1)/pdn.odb $($(1).pdn),\
+  $(TCL_STAGE) $(FLOW_DIR)/$(1)/pdn.tcl)
+
+$(call stage,$(1),global_place,$(BUILD_DIR)/$(1)/global_place.odb,\
+  $(BUILD_DIR)/$(1)/pdn.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/global_place.tcl \
+  constraints/$(1).func.sdc $(3),\
+  IN=$(BUILD_DIR)/$(1)/pdn.odb OUT=$(BUILD_DIR)/$(1)/global_place.odb $($(1).global_place),\
+  $(TCL_STAGE) $(FLOW_DIR)/global_place.tcl)
+
+$(call stage,$(1),scan,$(BUILD_DIR)/$(1)/scan.odb,\
+  $(BUILD_DIR)/$(1)/global_place.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/scan.py,\
+  IN=$(BUILD_DIR)/$(1)/global_place.odb OUT=$(BUILD_DIR)/$(1)/scan.odb $($(1).scan),\
+  $(PYTHON_STAGE) $(FLOW_DIR)/scan.py)
+
+$(call stage,$(1),place,$(BUILD_DIR)/$(1)/placed.odb,\
+  $(BUILD_DIR)/$(1)/scan.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/place.tcl \
+  constraints/$(1).func.sdc $(3),\
+  IN=$(BUILD_DIR)/$(1)/scan.odb OUT=$(BUILD_DIR)/$(1)/placed.odb $($(1).place),\
+  $(TCL_STAGE) $(FLOW_DIR)/place.tcl)
+
+$(call stage,$(1),picture,$(BUILD_DIR)/$(1)/layout.png,\
+  $(BUILD_DIR)/$(1)/placed.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/picture.py,\
+  IN=$(BUILD_DIR)/$(1)/placed.odb OUT=$(BUILD_DIR)/$(1)/layout.png,\
+  $(PYTHON_STAGE) $(FLOW_DIR)/picture.py)
+
+$(call stage,$(1),check,$(BUILD_DIR)/$(1)/check.txt,\
+  $(BUILD_DIR)/$(1)/placed.odb $(FLOW_DIR)/flow.mk $(FLOW_DIR)/stage.py $(FLOW_DIR)/check_floorplan.py,\
+  LEVEL=$(1) IN=$(BUILD_DIR)/$(1)/placed.odb OUT=$(BUILD_DIR)/$(1)/check.txt,\
+  $(PYTHON_STAGE) $(FLOW_DIR)/check_floorplan.py)
+endef
+
+$(eval $(call level,rdc_chan,,))
+$(eval $(call level,rdc_top,$(BUILD_DIR)/rdc_chan/rdc_chan.lef,$(rdc_chan.views)))
+
+# ------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------
+# Each timing view is written in a session with its corner alone, or the
+# fast view would take the slow corner's clock-to-output.
+$(eval $(call stage,rdc_chan,abstract,$(BUILD_DIR)/rdc_chan/rdc_chan.lef,\
+  $(BUILD_DIR)/rdc_chan/placed.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/rdc_chan/abstract.tcl,\
+  IN=$(BUILD_DIR)/rdc_chan/placed.odb OUT=$(BUILD_DIR)/rdc_chan/rdc_chan.lef,\
+  $(TCL_STAGE) $(FLOW_DIR)/rdc_chan/abstract.tcl))
+
+$(foreach corner,slow fast,$(eval $(call stage,rdc_chan,view_$(corner),$(BUILD_DIR)/rdc_chan/rdc_chan.$(corner).lib,\
+  $(BUILD_DIR)/rdc_chan/placed.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/rdc_chan/view.tcl \
+  constraints/rdc_chan.func.sdc,\
+  IN=$(BUILD_DIR)/rdc_chan/placed.odb OUT=$(BUILD_DIR)/rdc_chan/rdc_chan.$(corner).lib CORNER=$(corner) \
+  SDC=constraints/rdc_chan.func.sdc,\
+  $(TCL_STAGE) $(FLOW_DIR)/rdc_chan/view.tcl)))
+
+# ------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------
+FLOW_STAGES := synth floorplan macros pins taps pdn global_place scan place picture check
+output.synth := synth.v
+output.place := placed.odb
+output.check := check.txt
+output.picture := layout.png
+stage_output = $(BUILD_DIR)/$(1)/$(or $(output.$(2)),$(2).odb)
+
+$(foreach name,$(FLOW_STAGES),$(eval chan-$(name): $(call stage_output,rdc_chan,$(name))))
+$(foreach name,$(FLOW_STAGES),$(eval top-$(name): $(call stage_output,rdc_top,$(name))))
+chan-views: $(rdc_chan.views)
+
+.PHONY: $(addprefix chan-,$(FLOW_STAGES) views) $(addprefix top-,$(FLOW_STAGES)) FORCE

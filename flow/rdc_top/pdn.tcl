@@ -1,0 +1,53 @@
+# ============================================================
+# pdn.tcl : top power grid up to M9
+# ============================================================
+
+source [file dirname [info script]]/../open.tcl
+open_stage
+
+# ------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------
+# The bumps feed the M9 straps, so those are the supply pins. M7 carries
+# only narrow straps at the M8 and M9 pitch, which land the stacks from M6
+# and leave most of its tracks to signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 cuts at the default pitch break the deck's cut spacing and V8 cuts the
+# GDS wire check, so both get a wider pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------
+# Partitions and staging RAMs
+# ------------------------------------------------------------
+# A partition's supply pins are its M6 straps, crossed by the M7 straps
+define_pdn_grid -name partitions -macro -cells rdc_chan -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name staging -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+
+pdngen
+
+save_stage

@@ -1,0 +1,153 @@
+# ============================================================
+# scan.py : scan chains stitched by placed location
+# ============================================================
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb
+import stage
+
+design = stage.open_database(stage.env("IN"))
+block = design.getBlock()
+
+
+def natural(name):
+    return [int(number) for number in re.findall(r"\d+", name)]
+
+
+# ------------------------------------------------------------
+# Clock domain of each scan flop
+# ------------------------------------------------------------
+# A flop's clock is traced back through clock gates and buffers to the
+# port that drives it.
+def clock_port(iterm, depth=0):
+    net = iterm.getNet()
+    if net is None or depth > 32:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName()
+    driver = net.getFirstOutput()
+    if driver is None:
+        return None
+    inst = driver.getInst()
+    name = inst.getMaster().getName()
+    if name.startswith("ICG"):
+        return clock_port(inst.findITerm("CLK"), depth + 1)
+    inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+    if len(inputs) == 1:
+        return clock_port(inputs[0], depth + 1)
+    return None
+
+
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+domains = {}
+for inst in flops:
+    port = clock_port(inst.findITerm("CLK"))
+    if port is None:
+        sys.exit(f"error: no clock port found for {inst.getName()}")
+    domains.setdefault(port, []).append(inst)
+
+
+# ------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------
+# The flops of a domain are cut into bands of equal count from north to
+# south, one band a chain, and each band is ordered along x in the
+# direction that leads to the chain's scan output.
+def bands(insts, count, eastward):
+    ordered = sorted(insts, key=lambda inst: (-inst.getLocation()[1], inst.getLocation()[0]))
+    size = len(ordered) / count
+    chains = []
+    for index in range(count):
+        band = ordered[int(index * size):int((index + 1) * size)]
+        chains.append(sorted(band, key=lambda inst: inst.getLocation()[0], reverse=not eastward))
+    return chains
+
+
+def port_net(bterm):
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, bterm.getName())
+        bterm.connect(net)
+    return net
+
+
+# Tie cells and buffers left driving nothing once the RTL's scan outputs
+# are taken over
+def remove_if_unused(net):
+    if net is None or net.getBTerms() or any(term.isInputSignal() for term in net.getITerms()):
+        return
+    driver = net.getFirstOutput()
+    if driver is not None:
+        inst = driver.getInst()
+        inputs = [term.getNet() for term in inst.getITerms() if term.isInputSignal()]
+        odb.dbInst_destroy(inst)
+        for upstream in inputs:
+            remove_if_unused(upstream)
+    if net.isValid() and not net.getITerms() and not net.getBTerms():
+        odb.dbNet_destroy(net)
+
+
+def drive_output(bterm, net):
+    previous = bterm.getNet()
+    bterm.disconnect()
+    bterm.connect(net)
+    remove_if_unused(previous)
+
+
+def connect_input(iterm, net):
+    previous = iterm.getNet()
+    if previous is not None:
+        iterm.disconnect()
+        remove_if_unused(previous)
+    iterm.connect(net)
+
+
+partition_master = os.environ.get("PARTITION", "")
+partitions = []
+if partition_master:
+    partitions = sorted(stage.macros(block, partition_master), key=lambda inst: natural(inst.getName()))
+eastward = os.environ.get("SCAN_DIRECTION", "east") == "east"
+
+report = []
+for entry in stage.env("SCAN_CHAINS").split():
+    domain, indices = entry.split("=")
+    indices = [int(index) for index in indices.split(",")]
+    members = domains.pop(domain, [])
+    chains = bands(members, len(indices), eastward)
+    for index, chain in zip(indices, chains):
+        net = port_net(block.findBTerm(f"scan_in[{index}]"))
+        for inst in chain:
+            connect_input(inst.findITerm("SI"), net)
+            output = inst.findITerm("QN")
+            if output.getNet() is None:
+                output.connect(odb.dbNet_create(block, block.makeNewNetName()))
+            net = output.getNet()
+
+        # Each partition's chain of the same index follows the top's own
+        # flops, in row order
+        if domain == "clk":
+            for partition in partitions:
+                connect_input(partition.findITerm(f"scan_in[{index}]"), net)
+                tail = partition.findITerm(f"scan_out[{index}]")
+                if tail.getNet() is None:
+                    tail.connect(odb.dbNet_create(block, block.makeNewNetName()))
+                net = tail.getNet()
+
+        drive_output(block.findBTerm(f"scan_out[{index}]"), net)
+        report.append(f"chain {index} {domain} {len(chain)} flops " +
+                      " ".join(inst.getName() for inst in chain))
+
+if domains:
+    sys.exit(f"error: flops on clocks without a chain: {sorted(domains)}")
+
+with open(stage.env("OUT") + ".chains", "w") as listing:
+    listing.write("\n".join(report) + "\n")
+for line in report:
+    print(line[:line.index(" flops") + 6])
+
+design.writeDb(stage.env("OUT"))
