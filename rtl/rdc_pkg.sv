@@ -4,7 +4,7 @@
 package rdc_pkg;
 
   // table size: 64 planned, 32 accepted
-  localparam int TABLE_ENTRIES = 64;
+  localparam int TABLE_ENTRIES = 32;
   localparam int WAYS          = 4;
   localparam int SETS          = TABLE_ENTRIES / WAYS;
   localparam int SET_W         = $clog2(SETS);

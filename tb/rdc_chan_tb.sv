@@ -208,7 +208,7 @@ module rdc_chan_tb;
   function automatic bit [35:0] find_addr(int set, int group, bit [35:0] start);
     bit [35:0] addr;
     addr = start;
-    while (set_of(addr) != 6'(set) || group_of(addr, BGMAP_RESET) != 2'(group)) begin
+    while (set_of(addr) != 6'(set % (ENTRIES / 4)) || group_of(addr, BGMAP_RESET) != 2'(group)) begin
       addr++;
     end
     return addr;
@@ -1413,6 +1413,244 @@ module rdc_chan_tb;
     drain();
   endtask
 
+  // four records per port, the last one on the loop edge before, at and after the list read
+  task automatic test_lists();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        bit [35:0] addr;
+        int        target;
+        int        start;
+        int        read_edge;
+        addr = 36'h1_5000_0000 + 36'((port * 3 + offset + 1) * 4);
+        auto_return = 1'b0;
+        send(port, addr, 2'b11);
+        send(port, addr, random_mask());
+        send(port, addr, random_mask());
+        wait_lookups_done();
+        target = entry_of(addr);
+        while (pops_of(addr, 2'b11) == 0) begin
+          next_cycle(1);
+        end
+
+        // taken at start+1, so its loop edge is start+3
+        wait_until(cycle + 1);
+        start = cycle;
+        send(port, addr, random_mask());
+        read_edge = start + 3 + offset;
+        wait_until(read_edge - 1);
+        close_q.push_back(target);
+        read_q.push_back(target);
+        next_cycle(3);
+        if (offset >= 0 && m_table[target].count[port] != 3'd4) begin
+          fail($sformatf("port %0d: fourth record missed the list read", port));
+        end
+        read_q.push_back(target);
+        next_cycle(3);
+        free_q.push_back(target);
+        wait_lookups_done();
+        release_returns();
+        drain();
+      end
+    end
+  endtask
+
+  // a second lookup one cycle behind the first, from every pair of ports
+  task automatic test_follow();
+    cfg_write_word(WORD_CTRL, 32'h1);
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [1:0] low;
+      bit [1:0] high;
+      low  = pass ? 2'b10 : 2'b01;
+      high = pass ? 2'b01 : 2'b10;
+      for (int first = 0; first < PORTS; first++) begin
+        for (int second = 0; second < PORTS; second++) begin
+          bit [35:0] addr;
+          addr = 36'h1_6000_0000 + 36'((pass * 16 + first * 4 + second) * 8);
+          auto_return = 1'b0;
+
+          // the new entry's mask covers the follower without combining
+          wait_until(cycle + 1);
+          send(first, addr, 2'b11);
+          next_cycle(1);
+          send(second, addr, low);
+          wait_lookups_done();
+
+          // two more on the open entry, with the peak cleared before them
+          cfg_write_word(WORD_PEAK, '0);
+          wait_until(cycle + 1);
+          send(first, addr, low);
+          next_cycle(1);
+          send(second, addr, high);
+          wait_lookups_done();
+          next_cycle(2);
+          cfg_expect(WORD_PEAK, 32'd4);
+
+          // one cycle, masks apart: the later lookup is held, then allocates
+          if (first != second) begin
+            send(first, addr + 36'd4, low);
+            send(second, addr + 36'd4, high);
+            wait_lookups_done();
+          end
+          release_returns();
+          drain();
+          expect_pops(addr, 2'b11, 1, "follower");
+          expect_pops(addr + 36'd4, 2'b01, (first != second) ? 1 : 0, "held follower");
+          expect_pops(addr + 36'd4, 2'b10, (first != second) ? 1 : 0, "held follower");
+        end
+      end
+    end
+    cfg_write_word(WORD_CTRL, CTRL_RESET);
+  endtask
+
+  // move the priority port through one held lookup with merging off
+  task automatic set_priority(int port, bit [35:0] addr);
+    if (m_priority != port) begin
+      cfg_write_word(WORD_CTRL, 32'h0);
+      send(m_priority, addr, 2'b01);
+      send(port, addr, 2'b01);
+      wait_lookups_done();
+      cfg_write_word(WORD_CTRL, CTRL_RESET);
+      release_returns();
+      drain();
+    end
+    if (m_priority != port) begin
+      fail($sformatf("priority port %0d, expected %0d", m_priority, port));
+    end
+  endtask
+
+  // allocations of one cycle: every port subset, one set with some ways, one queue with some room
+  task automatic test_alloc();
+    bit [35:0] start;
+
+    // every subset of ports from every priority port, to one empty set or to a set each
+    start = 36'h1_8000_0000;
+    for (int first = 0; first < PORTS; first++) begin
+      set_priority(first, 36'h1_8800_0000 + 36'(first * 4));
+      for (int subset = 1; subset < (1 << PORTS); subset++) begin
+        for (int shared = 0; shared < 2; shared++) begin
+          auto_return = 1'b0;
+          for (int port = 0; port < PORTS; port++) begin
+            if (subset[port]) begin
+              start = find_addr((shared ? 9 : subset + port * 5) % (ENTRIES / 4), port, start + 36'd1);
+              send(port, start, random_mask());
+            end
+          end
+          wait_lookups_done();
+          release_returns();
+          drain();
+        end
+      end
+    end
+
+    // four new addresses to one set that has free ways from four down to none
+    for (int free_ways = 4; free_ways >= 0; free_ways--) begin
+      int set;
+      set = (7 + free_ways) % (ENTRIES / 4);
+      auto_return = 1'b0;
+      start = 36'h1_9000_0000 + 36'(free_ways << 16);
+      for (int index = 0; index < 4 - free_ways; index++) begin
+        start = find_addr(set, index, start + 36'd1);
+        send(index, start, 2'b01);
+      end
+      wait_lookups_done();
+      for (int port = 0; port < PORTS; port++) begin
+        start = find_addr(set, port, start + 36'd1);
+        send(port, start, 2'b10);
+      end
+      next_cycle(12);
+      if (valid_count() != 4) begin
+        fail($sformatf("%0d free ways: %0d entries valid, expected 4", free_ways, valid_count()));
+      end
+      release_returns();
+      drain();
+    end
+
+    // two cycles of four allocations to one queue: the write buffer leaves room for some
+    for (int group = 0; group < GROUPS; group++) begin
+      auto_return = 1'b0;
+      start = 36'h1_a000_0000 + 36'(group << 20);
+      for (int round = 0; round < 2; round++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          start = find_addr((round * 4 + port + group) % (ENTRIES / 4), group, start + 36'd1);
+          send(port, start, 2'b01);
+        end
+      end
+      wait_lookups_done();
+      release_returns();
+      drain();
+    end
+
+    // four allocations to one stalled queue that has room for none to four
+    for (int room = 0; room <= BUFFER; room++) begin
+      int group;
+      if (ENTRIES < SRAM_WORDS + BUFFER + 2 + PORTS) begin
+        break;
+      end
+      group = room % GROUPS;
+      bq_mode = 2;
+      bq_force = ~(4'b1 << group);
+      auto_return = 1'b0;
+      start = 36'h1_a800_0000 + 36'(room << 20);
+      for (int index = 0; index < SRAM_WORDS + BUFFER + 2 - room; index++) begin
+        start = find_addr(index % (ENTRIES / 4), group, start + 36'd1);
+        send(index % PORTS, start, 2'b01);
+      end
+      wait_lookups_done();
+      next_cycle(BUFFER + 4);
+      if (queue_room(group) != room) begin
+        fail($sformatf("queue %0d: room %0d, expected %0d", group, queue_room(group), room));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        start = find_addr((port * 4 + 3) % (ENTRIES / 4), group, start + 36'd1);
+        send(port, start, 2'b11);
+      end
+      next_cycle(8);
+      bq_force = '1;
+      drain();
+      bq_mode = 0;
+    end
+  endtask
+
+  // a held lookup that hits its open entry once merging is on again
+  task automatic test_hold();
+    for (int port = 0; port < PORTS; port++) begin
+      bit [35:0] addr;
+      bit [35:0] start;
+      int        set;
+      int        target;
+      set = 3 + port;
+      auto_return = 1'b0;
+      addr = find_addr(set, port, 36'h1_b000_0000 + 36'(port << 16));
+      send(port, addr, 2'b11);
+      send(port, addr, 2'b11);
+      start = addr;
+      for (int index = 1; index < 4; index++) begin
+        start = find_addr(set, (port + index) % GROUPS, start + 36'd1);
+        send((port + index) % PORTS, start, 2'b01);
+      end
+      wait_lookups_done();
+      target = entry_of(addr);
+
+      // the set is full, so with merging off the lookup waits
+      cfg_write_word(WORD_CTRL, 32'h2);
+      send(port, addr, 2'b01);
+      send(port, find_addr((set + 4) % (ENTRIES / 4), port, addr), 2'b10);
+      next_cycle(6);
+      if (!m_slot[port].valid || m_slot[port].addr != addr) begin
+        fail($sformatf("port %0d: lookup not held with merging off", port));
+      end
+      cfg_write_word(WORD_CTRL, CTRL_RESET);
+      wait_lookups_done();
+      if (m_table[target].count[port] != 3'd3) begin
+        fail($sformatf("port %0d: held lookup did not join its entry", port));
+      end
+      next_cycle(4);
+      return_entry(target);
+      release_returns();
+      drain();
+    end
+  endtask
+
   // ------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------
@@ -1440,11 +1678,23 @@ module rdc_chan_tb;
 
     case (test)
       "issued_full_list": test_issued_full_list();
-      "same_address":     test_same_address();
-      "event_edges":      test_event_edges();
-      "full":             test_full();
+      "same_address": begin
+        test_same_address();
+        test_follow();
+      end
+      "event_edges": begin
+        test_event_edges();
+        test_lists();
+      end
+      "full": begin
+        test_full();
+        test_alloc();
+      end
       "merge":            test_merge();
-      "priority":         test_priority();
+      "priority": begin
+        test_priority();
+        test_hold();
+      end
       "reset":            test_reset();
       "cfg":              test_cfg();
       "random": begin
