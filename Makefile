@@ -6,7 +6,7 @@ NUM_THREADS ?= 4
 LEVELS      := rdc_chan rdc_top
 
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: ci check bench formal own-checks signoff clean
 

@@ -49,9 +49,15 @@ Partition port prefixes    ``lk_``, ``cfg_``, ``bq_``, ``ret_``, ``wl_``
 Sizing parameter           ``TABLE_ENTRIES`` in ``rdc_pkg``
 =========================  ====================================================
 
-``TABLE_ENTRIES`` moves the partition area more than any other parameter. It is
-64 as planned (4 ways of 16 sets), and 32 to 64 entries are accepted after
-trial synthesis. The set index is an XOR fold, so the set count is a power of
+``TABLE_ENTRIES`` moves the partition area more than any other parameter. The
+plan was 64 entries (4 ways of 16 sets), with 32 to 64 accepted after trial
+synthesis. The trial synthesis of ``rdc_chan`` at 1.25 ns gave 75,720 cells with
+64 entries, above the 72,000 cells that the size check allows for the planned
+24,000 and three times the plan. It is therefore 32 (4 ways of 8 sets), which
+comes nearest the planned size. With 32 entries a bank-group queue (32 SRAM
+words, four buffer places and two output registers) holds more bursts than the
+table can have outstanding, so a queue never fills and only the set rule holds
+lookups. The set index is an XOR fold, so the set count is a power of
 two and the only smaller size is 32 (4 ways of 8 sets). The entry index is
 ``set * 4 + way``. It is 6 bits wide at every pin, and its top bit is 0 with 32
 entries.

@@ -214,6 +214,8 @@ begin
   for port: Port do
     for slot: Slot do
       if merge[entry][port][slot].pending then
+        cover "list read takes a record still in flight"
+          true;
         list[entry][port][slot].pending := false;
         list[entry][port][slot].tag     := merge[entry][port][slot].tag;
         list[entry][port][slot].mask    := merge[entry][port][slot].mask;
@@ -359,6 +361,10 @@ var tag: Tag; slot: Slot;
 begin
   tag  := lookup[port].tag;
   slot := table[entry].count[port];
+  cover "merge into an issued burst"
+    table[entry].issued;
+  cover "merge into a burst whose first beat has not returned after its issue"
+    table[entry].issued & !burst[entry].sent[0] & !burst[entry].sent[1];
   table[entry].count[port] := table[entry].count[port] + 1;
   if !table[entry].issued then
     table[entry].mask := Combined(table[entry].mask, client[port][tag].mask);
@@ -385,6 +391,8 @@ begin
 
   for entry: Entry do
     if OpenFor(entry, address) then
+      cover "allocation closes the open entry of its address"
+        true;
       table[entry].open := false;
     endif;
   endfor;
@@ -551,6 +559,8 @@ begin
         endfor;
         stage[entry].served[sector][port] := true;
       else
+        cover "owed port busy at a list read"
+          true;
         served_all := false;
       endif;
     endif;

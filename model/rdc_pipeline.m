@@ -12,7 +12,7 @@ const
   WAY_COUNT    : 2;
   TAG_COUNT    : 1;
   LIST_SLOTS   : 1;
-  BUFFER_DEPTH : 1;
+  BUFFER_DEPTH : 2;
   SRAM_DEPTH   : 1;
   OUTPUT_DEPTH : 1;
 
@@ -123,6 +123,7 @@ var
   record_write : array[Port] of RecordWrite;
 
   -- bank-group queue
+  buffer_depth : 1..BUFFER_DEPTH;
   buffer       : array[0..BUFFER_DEPTH-1] of Way;
   buffer_count : 0..BUFFER_DEPTH;
   sram         : array[0..SRAM_DEPTH-1] of Way;
@@ -328,8 +329,8 @@ end;
 function Room(): Level;
 var buffer_room: Level; queue_room: Level;
 begin
-  buffer_room := BUFFER_DEPTH - buffer_count - AllocCount();
-  queue_room  := BUFFER_DEPTH + SRAM_DEPTH - sram_count - buffer_count - AllocCount();
+  buffer_room := buffer_depth - buffer_count - AllocCount();
+  queue_room  := buffer_depth + SRAM_DEPTH - sram_count - buffer_count - AllocCount();
   if queue_room < buffer_room then
     buffer_room := queue_room;
   endif;
@@ -414,8 +415,14 @@ begin
       endfor;
 
       if step > 0 & first = Held & same_address then
+        cover "lookup held behind a held lookup to its address"
+          true;
         outcome[port].kind := Held;
       elsif hit then
+        cover "hit on an entry allocated earlier in the same cycle"
+          step > 0 & first = Allocate & same_address;
+        cover "hit on an issued entry whose mask covers the lookup"
+          view[target].issued;
         outcome[port].kind  := Hit;
         outcome[port].entry := target;
         outcome[port].slot  := view[target].count[port];
@@ -431,6 +438,8 @@ begin
         outcome[port].slot  := 0;
         room := room - 1;
         if found then
+          cover "allocation closes the open entry of its address"
+            true;
           result[target] := view[target];
           result[target].open := false;
           touched[target] := true;
@@ -446,17 +455,29 @@ begin
         result[spare].count[port] := 1;
         touched[spare] := true;
       else
+        cover "lookup held for lack of a way"
+          !free;
+        cover "lookup held while its way waits in the free register"
+          !free & free_valid;
+        cover "lookup held for queue room"
+          free & room <= 0;
+        cover "second allocation for one address in a cycle held"
+          free & room > 0;
         outcome[port].kind := Held;
       endif;
 
-      -- a held lookup that has waited must never lose its way or queue room
-      -- to a lookup that arrived after it
+      cover "lookup misses an entry closed by the return register"
+        close_valid & stage[port].set[close_entry].open
+        & stage[port].set[close_entry].address = stage[port].address;
+
       if step = 0 then
         first := outcome[port].kind;
       endif;
     endif;
   endfor;
 
+  -- A lookup held since an earlier cycle must never lose a way or queue room
+  -- to a lookup that arrived after it.
   for port: Port do
     if outcome[port].kind = Held & stage[port].waited then
       for other: Port do
@@ -466,6 +487,19 @@ begin
       endfor;
     endif;
   endfor;
+
+  -- same-address order, checked on the addresses themselves
+  port := (priority + 1) % PORT_COUNT;
+  if stage[priority].valid & stage[port].valid then
+    if stage[priority].address = stage[port].address then
+      if outcome[priority].kind = Held & outcome[port].kind != Held then
+        error "lookup taken ahead of a held lookup to its address";
+      endif;
+      if outcome[priority].kind = Allocate & outcome[port].kind = Allocate then
+        error "two allocations for one address in one cycle";
+      endif;
+    endif;
+  endif;
 end;
 
 -- ------------------------------------------------------------
@@ -579,11 +613,15 @@ end;
 -- Start
 -- ------------------------------------------------------------
 
-ruleset merge_start: boolean; combine_start: boolean do
+-- With two entries a queue of one buffer place is the only one that fills,
+-- and one of two places is the only one that takes two allocations in a
+-- cycle, so both depths are explored.
+ruleset merge_start: boolean; combine_start: boolean; depth: 1..BUFFER_DEPTH do
 startstate "reset"
 begin
   merge_enable   := merge_start;
   combine_enable := combine_start;
+  buffer_depth   := depth;
 
   for way: Way do
     ClearEntry(table[way]);
@@ -704,6 +742,19 @@ begin
   else
     issue_entry := 0;
   endif;
+  cover "issue waits for the output register"
+    sram_count > 0 & !issue;
+  cover "sector merged in the cycle that ends with the issue edge"
+    issue & touched[issue_entry] & result[issue_entry].mask != table[issue_entry].mask;
+  cover "two allocations in one cycle"
+    outcome[0].kind = Allocate & outcome[1].kind = Allocate;
+  cover "hit in the cycle after the allocation"
+    exists port: Port do
+      outcome[port].kind = Hit
+      & exists slot: 0..PORT_COUNT-1 do
+          alloc[slot].valid & alloc[slot].entry = outcome[port].entry
+        endexists
+    endexists;
 
   -- ----------------------------------------------------------
   -- List register, deliveries
@@ -757,6 +808,8 @@ begin
     for port: Port do
       list_read.waiter[port] := list[port][ret_read.entry];
       if record_write[port].valid & record_write[port].entry = ret_read.entry then
+        cover "record forwarded into a list read"
+          true;
         list_read.waiter[port][record_write[port].slot] := record_write[port].waiter;
       endif;
     endfor;
@@ -874,7 +927,7 @@ begin
         sram_count := sram_count + 1;
         placed := true;
       else
-        if buffer_count = BUFFER_DEPTH then
+        if buffer_count = buffer_depth then
           error "write buffer overflow";
         endif;
         buffer[buffer_count] := alloc[slot].entry;
@@ -980,6 +1033,8 @@ begin
   if outcome[priority].kind = Held then
     priority := priority;
   elsif outcome[(priority + 1) % PORT_COUNT].kind = Held then
+    cover "priority moves to a held port"
+      outcome[priority].kind != Absent;
     priority := (priority + 1) % PORT_COUNT;
   endif;
 
