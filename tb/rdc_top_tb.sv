@@ -244,6 +244,9 @@ module rdc_top_tb;
   int        stat_pops = 0;
   int        stat_beats = 0;
   int        pops_by_addr [bit [35:0]];
+  bit [1:0]  asked_mask [bit [35:0]];
+  int        taken_at [bit [35:0]];
+  int        answered_at [bit [35:0]];
 
   initial begin
     cl_req_valid = '0;
@@ -282,6 +285,12 @@ module rdc_top_tb;
     out_mask[port][tag]  = cl_req_mask[port*2 +: 2];
     out_epoch[port][tag] = rst_n ? epoch : -1;
     port_of_addr[cl_req_addr[port*36 +: 36]] = port;
+    taken_at[cl_req_addr[port*36 +: 36]] = cycle;
+    if (asked_mask.exists(cl_req_addr[port*36 +: 36])) begin
+      asked_mask[cl_req_addr[port*36 +: 36]] |= cl_req_mask[port*2 +: 2];
+    end else begin
+      asked_mask[cl_req_addr[port*36 +: 36]] = cl_req_mask[port*2 +: 2];
+    end
     outstanding++;
     stat_requests++;
     request_pending[port] = 1'b0;
@@ -310,6 +319,7 @@ module rdc_top_tb;
                      out_addr[port][tag], sector, cl_rsp_data[port*256 +: 256], expected));
     end
     out_mask[port][tag][sector] = 1'b0;
+    answered_at[out_addr[port][tag]] = cycle;
     stat_responses++;
     if (out_mask[port][tag] == 2'b00) begin
       tag_busy[port][tag] = 1'b0;
@@ -340,6 +350,7 @@ module rdc_top_tb;
   // Scheduler and read return
   // ------------------------------------------------------------
   int       ready_mode = READY_ALL;
+  bit [15:0] ready_hold = '0;
   int       ready_rate = 60;
   int       beat_mode = BEATS_FIFO;
   int       beat_delay = 1;
@@ -449,7 +460,7 @@ module rdc_top_tb;
 
     // pops
     for (int queue = 0; queue < QUEUES; queue++) begin
-      sch_ready[queue] = (ready_mode == READY_ALL) || chance(ready_rate);
+      sch_ready[queue] = ((ready_mode == READY_ALL) || chance(ready_rate)) && !ready_hold[queue];
     end
     if (!rst_n) begin
       sch_ready = '0;
@@ -520,6 +531,10 @@ module rdc_top_tb;
       fail($sformatf("queue %0d: burst %h with bank %0d, expected %0d", queue, burst.addr, word[45:44],
                      bank_of(burst.addr, bgmap[chan])));
     end
+    if (!asked_mask.exists(burst.addr) || (burst.mask & ~asked_mask[burst.addr]) != 2'b00) begin
+      fail($sformatf("queue %0d: burst %h fetches mask %b, requested %b", queue, burst.addr, burst.mask,
+                     asked_mask.exists(burst.addr) ? asked_mask[burst.addr] : 2'b00));
+    end
     if (burst.mask == 2'b00 || int'(burst.entry) >= TABLE_ENTRIES) begin
       fail($sformatf("queue %0d: burst %h with mask %b entry %0d", queue, burst.addr, burst.mask, burst.entry));
     end
@@ -541,6 +556,7 @@ module rdc_top_tb;
   // ------------------------------------------------------------
   bit verbose = 1'b0;
   int first_sch_cycle = -1;
+  bit [15:0] sch_sampled = '0;
   int first_beat_cycle = -1;
   int first_rsp_cycle = -1;
 
@@ -574,6 +590,7 @@ module rdc_top_tb;
         accept_pop(queue);
       end
     end
+    sch_sampled = sch_valid;
     if (sch_valid != '0 && first_sch_cycle < 0) begin
       first_sch_cycle = cycle;
     end
@@ -689,6 +706,12 @@ module rdc_top_tb;
     repeat (count) @(cycle_done);
   endtask
 
+  task automatic wait_until(int edge_index);
+    while (cycle < edge_index) begin
+      @(cycle_done);
+    end
+  endtask
+
   function automatic bit clients_idle();
     for (int port = 0; port < PORTS; port++) begin
       if (request_source[port].size() > 0 || request_pending[port]) begin
@@ -703,6 +726,7 @@ module rdc_top_tb;
     int start;
     start = cycle;
     ready_mode = READY_ALL;
+    ready_hold = '0;
     if (beat_mode == BEATS_HOLD) begin
       beat_mode = BEATS_FIFO;
     end
@@ -714,6 +738,26 @@ module rdc_top_tb;
       @(cycle_done);
     end
     next_cycle(20);
+  endtask
+
+  task automatic wait_sent(int limit = 4000);
+    int start;
+    start = cycle;
+    while (!clients_idle()) begin
+      if (cycle - start > limit) begin
+        fail("requests were not taken");
+        return;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic expect_pops(bit [35:0] addr, int expected, string what);
+    int seen;
+    seen = pops_by_addr.exists(addr) ? pops_by_addr[addr] : 0;
+    if (seen != expected) begin
+      fail($sformatf("%s: %0d bursts of %h, expected %0d", what, seen, addr, expected));
+    end
   endtask
 
   task automatic wait_ready(string what);
@@ -790,6 +834,19 @@ module rdc_top_tb;
     return addr;
   endfunction
 
+  // next address after start in a channel, set and bank group, with the hash and map at reset
+  function automatic bit [35:0] find_addr(int chan, int set, int group, bit [35:0] start);
+    bit [35:0] addr;
+    addr = {start[35:2], 2'(chan)};
+    if (addr < start) begin
+      addr += 36'd4;
+    end
+    while (set_of(addr) != 6'(set) || group_of(addr, BGMAP_RESET) != 2'(group)) begin
+      addr += 36'd4;
+    end
+    return addr;
+  endfunction
+
   // ------------------------------------------------------------
   // Workload and latency
   // ------------------------------------------------------------
@@ -863,6 +920,81 @@ module rdc_top_tb;
     $display("FIGURE return_latency_cycles %0d", return_max);
     if (request_max > 10 || return_max > 8) begin
       fail("latency above its limit");
+    end
+  endtask
+
+  // Three allocations to one bank group leave room for one in the next cycle,
+  // which a request to that group must take beside one to another group. The
+  // request behind it on its port then keeps the latency of a lone request.
+  task automatic test_room_latency();
+    bit [35:0] start;
+    start = 36'h5_8000_0000;
+    for (int chan = 0; chan < CHANS; chan++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        int        near;
+        int        far;
+        int        queue;
+        int        taken;
+        int        seen;
+        bit [35:0] addr;
+        near = variant ? 1 : 2;
+        far  = variant ? 2 : 1;
+        queue = chan * 4 + 2;
+        for (int index = 0; index < 3; index++) begin
+          start = find_addr(chan, index, 0, start + 36'd4);
+          send((index == 2) ? 3 : index, start, 2'b01);
+        end
+        next_cycle(1);
+        start = find_addr(chan, 4, 1, start + 36'd4);
+        send(far, start, 2'b01);
+        start = find_addr(chan, 5, 0, start + 36'd4);
+        send(near, start, 2'b01);
+        next_cycle(1);
+        addr = find_addr(chan, 6, 2, start + 36'd4);
+        start = addr;
+        send(near, addr, 2'b01);
+        while (request_pending[near] || request_source[near].size() > 0) begin
+          next_cycle(1);
+        end
+        taken = cycle;
+        seen = -1;
+        while (seen < 0 && cycle - taken < 40) begin
+          next_cycle(1);
+          if (sch_sampled[queue]) begin
+            seen = cycle;
+          end
+        end
+        if (seen - taken != 9) begin
+          fail($sformatf("channel %0d: request behind a full-room allocation took %0d cycles to the scheduler, expected 9",
+                         chan, seen - taken));
+        end
+        drain();
+      end
+    end
+  endtask
+
+  // Four allocations to one bank group, four to another, then four to the
+  // first again, when its write buffer has room for one of them only.
+  task automatic test_room_pairs();
+    bit [35:0] start;
+    bit [35:0] addrs [$];
+    start = 36'h5_c000_0000;
+    for (int chan = 0; chan < CHANS; chan++) begin
+      for (int group = 0; group < 2; group++) begin
+        addrs.delete();
+        for (int step = 0; step < 3; step++) begin
+          for (int port = 0; port < PORTS; port++) begin
+            start = find_addr(chan, (port + 4 * (step % 2)) % (TABLE_ENTRIES / 4), group ^ (step % 2),
+                              start + 36'd4);
+            addrs.push_back(start);
+            send(port, start, 2'b01);
+          end
+        end
+        drain();
+        foreach (addrs[index]) begin
+          expect_pops(addrs[index], 1, "allocations over the room");
+        end
+      end
     end
   endtask
 
@@ -977,6 +1109,201 @@ module rdc_top_tb;
     drain();
   endtask
 
+  // every entry of every channel allocated, then joined from every port while its beats are held
+  task automatic test_sweep();
+    bit [35:0] addrs [$];
+    bit [35:0] start;
+    apb_write(BROADCAST + W_PEAK, 32'h0);
+    beat_mode = BEATS_HOLD;
+    start = 36'h6_0000_0000;
+    for (int set = 0; set < TABLE_ENTRIES / 4; set++) begin
+      for (int chan = 0; chan < CHANS; chan++) begin
+        for (int way = 0; way < 4; way++) begin
+          start = find_addr(chan, set, way, start + 36'd4);
+          addrs.push_back(start);
+        end
+      end
+    end
+    // one valid entry per channel first, so VALID_ENTRIES counts an odd number
+    for (int chan = 0; chan < CHANS; chan++) begin
+      send(0, addrs[chan * 4], 2'b01);
+    end
+    wait_sent();
+    next_cycle(20);
+    for (int chan = 0; chan < CHANS; chan++) begin
+      apb_expect(window(chan, W_VALID), 32'd1);
+    end
+    foreach (addrs[index]) begin
+      if (index >= CHANS * 4 || index % 4 != 0) begin
+        send(index % PORTS, addrs[index], 2'b01);
+      end
+    end
+    wait_sent();
+    next_cycle(30);
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (addrs[index]) begin
+        send(port, addrs[(index + port * 4) % addrs.size()], 2'b01);
+      end
+    end
+    wait_sent();
+    next_cycle(30);
+    for (int chan = 0; chan < CHANS; chan++) begin
+      apb_expect(window(chan, W_VALID), 32'(TABLE_ENTRIES));
+      apb_expect(window(chan, W_PEAK), 32'd5);
+    end
+    drain();
+    foreach (addrs[index]) begin
+      expect_pops(addrs[index], 1, "table sweep");
+    end
+    for (int chan = 0; chan < CHANS; chan++) begin
+      apb_expect(window(chan, W_VALID), 32'd0);
+    end
+  endtask
+
+  // a request that joins on the close edge, its record forwarded into the list read
+  task automatic test_forward();
+    for (int round = 0; round < 16; round++) begin
+      bit [35:0] addrs [CHANS];
+      int        shift;
+      int        records;
+      int        early;
+      int        first_beat;
+      int        start;
+      shift  = round % PORTS;
+      records = 2 + (round / 4) % 2;
+      early  = round / 8;
+      beat_mode = BEATS_HOLD;
+      for (int chan = 0; chan < CHANS; chan++) begin
+        addrs[chan] = spread_addr(chan);
+        send((chan + shift) % PORTS, addrs[chan], 2'b11);
+        for (int count = 1; count < records; count++) begin
+          send((chan + shift) % PORTS, addrs[chan], random_mask());
+        end
+      end
+      start = cycle;
+      for (int chan = 0; chan < CHANS; chan++) begin
+        while (popped[chan].size() == 0 && cycle - start < 200) begin
+          next_cycle(1);
+        end
+      end
+      next_cycle(2);
+
+      // first beats sampled at first_beat, the late request taken three edges earlier
+      first_beat = cycle + 8;
+      for (int chan = 0; chan < CHANS; chan++) begin
+        if (popped[chan].size() != 1) begin
+          fail($sformatf("channel %0d: %0d bursts waiting, expected 1", chan, popped[chan].size()));
+          return;
+        end
+        popped[chan][0].ready_cycle = first_beat;
+      end
+      beat_mode = BEATS_FIFO;
+      wait_until(first_beat - 4 - early);
+      for (int chan = 0; chan < CHANS; chan++) begin
+        send((chan + shift) % PORTS, addrs[chan], random_mask());
+      end
+      drain();
+      for (int chan = 0; chan < CHANS; chan++) begin
+        expect_pops(addrs[chan], 1, "request on the close edge");
+      end
+    end
+  endtask
+
+  // a second request one cycle behind the first, or in the same cycle, from every pair of ports
+  task automatic test_follow();
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = 0; second < PORTS; second++) begin
+        bit [35:0] behind [CHANS];
+        bit [35:0] beside [CHANS];
+        for (int chan = 0; chan < CHANS; chan++) begin
+          behind[chan] = spread_addr(chan);
+          beside[chan] = spread_addr(chan);
+          send(first, behind[chan], 2'b01);
+          next_cycle(1);
+          send(second, behind[chan], 2'b10);
+          wait_sent();
+          if (first != second) begin
+            send(first, beside[chan], 2'b10);
+            send(second, beside[chan], 2'b01);
+            wait_sent();
+          end
+        end
+        drain();
+        for (int chan = 0; chan < CHANS; chan++) begin
+          expect_pops(behind[chan], 1, "request one cycle behind");
+          expect_pops(beside[chan], (first != second) ? 1 : 0, "requests in one cycle");
+        end
+      end
+    end
+
+    // With combining off neither mask covers the other, so the later request takes its own entry.
+    apb_write(BROADCAST + W_CTRL, 32'h1);
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = first + 1; second < PORTS; second++) begin
+        bit [35:0] apart [2][CHANS];
+        for (int swap = 0; swap < 2; swap++) begin
+          for (int chan = 0; chan < CHANS; chan++) begin
+            apart[swap][chan] = spread_addr(chan);
+            send(first, apart[swap][chan], swap ? 2'b01 : 2'b10);
+            send(second, apart[swap][chan], swap ? 2'b10 : 2'b01);
+          end
+          wait_sent();
+        end
+        drain();
+        for (int swap = 0; swap < 2; swap++) begin
+          for (int chan = 0; chan < CHANS; chan++) begin
+            expect_pops(apart[swap][chan], 2, "requests in one cycle, combining off");
+          end
+        end
+      end
+    end
+    apb_write(BROADCAST + W_CTRL, CTRL_RESET);
+  endtask
+
+  // A beat that loses its port to a channel which wants the port in every
+  // cycle stays owed and must be delivered while that stream still runs, well
+  // before its last hundred responses, whatever the phase of the rotation.
+  task automatic test_starve();
+    for (int chan = 1; chan < CHANS; chan++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        bit [35:0] victim;
+        bit [35:0] stream [$];
+        int        release_at;
+        int        stream_end;
+        beat_mode = BEATS_HOLD;
+        victim = spread_addr(chan);
+        send(0, victim, 2'b01);
+        for (int step = 0; step < TABLE_ENTRIES - 4; step++) begin
+          stream.push_back(spread_addr(0));
+          send(0, stream[$], 2'b01);
+        end
+        wait_sent();
+        next_cycle(20 + phase);
+
+        // the held beats of channel 0 and the stream behind them want port 0 in every cycle
+        for (int step = 0; step < 300; step++) begin
+          stream.push_back(spread_addr(0));
+          send(0, stream[$], 2'b01);
+        end
+        release_at = cycle;
+        beat_mode = BEATS_FIFO;
+        drain();
+        stream_end = 0;
+        foreach (stream[index]) begin
+          if (answered_at[stream[index]] > stream_end) begin
+            stream_end = answered_at[stream[index]];
+          end
+        end
+        $display("channel %0d: beat released at cycle %0d delivered after %0d cycles, stream delivered by cycle %0d",
+                 chan, release_at, answered_at[victim] - release_at, stream_end);
+        if (answered_at[victim] + 100 > stream_end) begin
+          fail($sformatf("channel %0d: beat released at cycle %0d waited for the competing stream to end", chan,
+                         release_at));
+        end
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------
   // APB cases
   // ------------------------------------------------------------
@@ -1079,6 +1406,154 @@ module rdc_top_tb;
       bgmap[chan] = BGMAP_RESET;
     end
     apb_expect(STATUS, 32'h0);
+  endtask
+
+  // allocations of one cycle: every port subset, to one set or a set each, from every priority port
+  task automatic test_subsets();
+    bit [35:0] start;
+    start = 36'h7_0000_0000;
+    for (int round = 0; round < PORTS; round++) begin
+      // four requests to one address with merging off move the priority port on by three
+      apb_write(BROADCAST + W_CTRL, 32'h2);
+      for (int chan = 0; chan < CHANS; chan++) begin
+        bit [35:0] addr;
+        addr = spread_addr(chan);
+        for (int port = 0; port < PORTS; port++) begin
+          send(port, addr, 2'b01);
+        end
+      end
+      drain();
+      apb_write(BROADCAST + W_CTRL, CTRL_RESET);
+
+      // A shared set may already hold some ways. Subsets that would not fit
+      // are left out, because a held request moves the priority port.
+      for (int subset = 1; subset < (1 << PORTS); subset++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          int shared;
+          int filled;
+          shared = (variant > 0);
+          filled = (variant > 0) ? variant - 1 : 0;
+          if (filled + $countones(subset) > 4) begin
+            continue;
+          end
+          beat_mode = BEATS_HOLD;
+          for (int chan = 0; chan < CHANS; chan++) begin
+            for (int index = 0; index < filled; index++) begin
+              start = find_addr(chan, 9 % (TABLE_ENTRIES / 4), index, start + 36'd4);
+              send(index, start, 2'b11);
+            end
+          end
+          wait_sent();
+          next_cycle(2);
+          for (int chan = 0; chan < CHANS; chan++) begin
+            for (int port = 0; port < PORTS; port++) begin
+              if (subset[port]) begin
+                start = find_addr(chan, (shared ? 9 : subset + port * 5) % (TABLE_ENTRIES / 4), port,
+                                  start + 36'd4);
+                send(port, start, random_mask());
+              end
+            end
+          end
+          wait_sent();
+          next_cycle(4);
+          drain();
+        end
+      end
+    end
+  endtask
+
+  // a held request that joins its open entry once merging is on again
+  task automatic test_hold();
+    for (int port = 0; port < PORTS; port++) begin
+      bit [35:0] target [CHANS];
+      bit [35:0] after [CHANS];
+      bit [35:0] fills [$];
+      bit [35:0] start;
+      int        set;
+      set = (3 + port) % (TABLE_ENTRIES / 4);
+      beat_mode = BEATS_HOLD;
+      start = 36'h7_8000_0000 + 36'(port << 20);
+      fills.delete();
+
+      // three ways of the set first, so the entry that waits is not in way 0
+      for (int chan = 0; chan < CHANS; chan++) begin
+        for (int index = 1; index < 4; index++) begin
+          start = find_addr(chan, set, (port + index) % 4, start + 36'd4);
+          fills.push_back(start);
+          send((port + index) % PORTS, start, 2'b01);
+        end
+      end
+      wait_sent();
+      next_cycle(4);
+      for (int chan = 0; chan < CHANS; chan++) begin
+        target[chan] = find_addr(chan, set, port, start + 36'd4);
+        after[chan] = find_addr(chan, (set + 4) % (TABLE_ENTRIES / 4), port, target[chan] + 36'd4);
+        start = after[chan];
+        send(port, target[chan], 2'b11);
+        send(port, target[chan], 2'b11);
+      end
+      wait_sent();
+      next_cycle(10);
+
+      // the set is full, so with merging off the request waits
+      apb_write(BROADCAST + W_CTRL, 32'h2);
+      for (int chan = 0; chan < CHANS; chan++) begin
+        send(port, target[chan], 2'b01);
+        send(port, after[chan], 2'b10);
+      end
+      next_cycle(20);
+      apb_write(BROADCAST + W_CTRL, CTRL_RESET);
+      next_cycle(10);
+      drain();
+      for (int chan = 0; chan < CHANS; chan++) begin
+        expect_pops(target[chan], 1, "held request");
+        expect_pops(after[chan], 1, "request behind a held one");
+      end
+      foreach (fills[index]) begin
+        expect_pops(fills[index], 1, "set fill");
+      end
+    end
+  endtask
+
+  // held behind a new entry that does not cover it, then joining it once combining is on
+  task automatic test_held_peak();
+    for (int round = 0; round < 2; round++) begin
+      bit [35:0] addr;
+      bit [35:0] start;
+      int        set;
+      set = (5 + round) % (TABLE_ENTRIES / 4);
+      beat_mode = BEATS_HOLD;
+      start = 36'h7_c000_0000 + 36'(round << 20);
+
+      // queue 0 stalled with six bursts, so the new entry stays unissued
+      // One request per cycle from one port, so no request is held and the
+      // priority port stays where the last held request left it.
+      ready_hold = 16'h0001;
+      for (int index = 0; index < 6; index++) begin
+        start = find_addr(0, (set + 1 + index) % (TABLE_ENTRIES / 4), 0, start + 36'd4);
+        send(2, start, 2'b01);
+      end
+
+      // three ways of the set in other groups
+      for (int index = 1; index < 4; index++) begin
+        start = find_addr(0, set, index, start + 36'd4);
+        send(1, start, 2'b01);
+      end
+      wait_sent();
+      next_cycle(20);
+
+      apb_write(window(0, W_CTRL), 32'h1);
+      apb_write(window(0, W_PEAK), 32'h0);
+      addr = find_addr(0, set, 0, start + 36'd4);
+      send(0, addr, 2'b01);
+      send(3, addr, 2'b10);
+      next_cycle(20);
+      apb_write(window(0, W_CTRL), CTRL_RESET);
+      next_cycle(10);
+      apb_expect(window(0, W_PEAK), 32'd2);
+      drain();
+      expect_pops(addr, 1, "held request joining an unissued entry");
+    end
   endtask
 
   // core reset alone in each cycle of an APB write and of an APB read
@@ -1300,6 +1775,24 @@ module rdc_top_tb;
     beat_delay_max = 0;
   endtask
 
+  // both resets from the pins in test mode, which bypasses the synchronizers
+  task automatic test_mode_reset();
+    apb_write(window(1, W_BGMAP), 32'h0706_0504);
+    bgmap[1] = 32'h0706_0504;
+    random_traffic(100, 30, 80);
+    test_mode = 1'b1;
+    wait_off_edge(20000);
+    pulse_resets(1'b1, 1'b1, RESET_MIN_NS);
+    wait_ready("reset in test mode");
+
+    // the synchronizers have long seen the release, so leaving test mode is glitch free
+    next_cycle(60);
+    test_mode = 1'b0;
+    random_traffic(200, 30, 80);
+    drain();
+    apb_expect(window(1, W_BGMAP), BGMAP_RESET);
+  endtask
+
   // ------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------
@@ -1326,16 +1819,34 @@ module rdc_top_tb;
 
     case (test)
       "workload":       test_workload();
-      "latency":        test_latency();
-      "waiters":        test_waiters();
+      "latency": begin
+        test_latency();
+        test_room_latency();
+        test_room_pairs();
+        test_follow();
+      end
+      "waiters": begin
+        test_waiters();
+        test_sweep();
+        test_forward();
+        test_starve();
+      end
       "random":         test_random(seed, $test$plusargs("stall"));
       "instep":         test_instep();
-      "apb":            test_apb();
+      "apb": begin
+        test_apb();
+        test_hold();
+        test_held_peak();
+        test_subsets();
+      end
       "apb_core_reset": test_apb_core_reset();
       "beat_in_reset":  test_beat_in_reset();
       "core_reset":     test_core_reset();
       "apb_reset":      test_apb_reset();
-      "min_reset":      test_min_reset();
+      "min_reset": begin
+        test_min_reset();
+        test_mode_reset();
+      end
       default:          fail($sformatf("unknown test %s", test));
     endcase
 
