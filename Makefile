@@ -8,19 +8,20 @@ LEVELS      := rdc_chan rdc_top
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: ci check bench formal own-checks signoff clean
+.PHONY: ci early formal signoff clean
 
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-ci: check chan-place chan-check early
+# The function checks of each level run beside the partition's flow.
+CI_CHECKS := lock,design,bench,mutants
 
-check:
-	signoff lock
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench -j $(NUM_THREADS) \
-	  --out $(BUILD_DIR)/signoff/$(level).ci &&) true
+ci: $(addprefix check-,$(LEVELS)) chan-check early
 
-early: chan-place top-synth
+check-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/$*.ci
+
+early: chan-place chan-views top-synth
 	signoff run signoff/rdc_chan.toml --early $(BUILD_DIR)/rdc_chan/placed.odb -j $(NUM_THREADS)
 	signoff run signoff/rdc_top.toml --early $(BUILD_DIR)/rdc_top/synth.v -j $(NUM_THREADS)
 

@@ -39,7 +39,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "rdc_chan"
 lef  = "build/rdc_chan/rdc_chan.lef"
 gds  = "build/rdc_chan/final.gds"
-lib  = { slow = "build/rdc_chan/rdc_chan.slow.lib", fast = "build/rdc_chan/rdc_chan.fast.lib" }
+lib  = { slow = "build/rdc_chan/rdc_chan.slow.lib", typical = "build/rdc_chan/rdc_chan.typical.lib", fast = "build/rdc_chan/rdc_chan.fast.lib" }
 
 # ------------------------------------------------------------
 # Scan

@@ -1,0 +1,22 @@
+==========
+Run table
+==========
+
+Each run that decided something is listed below, newest last, with its record.
+WNS and TNS are setup figures at the slow corner (SS, 0.63 V, 100 C) from the
+flow's own report after placement, with ideal clocks, estimated parasitics and
+5% derates, so they are estimates. Hold, overflow and DRC need a clock tree
+and routing, which no run has reached yet.
+
+=====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
+Run    Level and change             Stage       WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)
+=====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
+S1     rdc_chan, 64 entries         synthesis   n/a       n/a        n/a     n/a       n/a    9,978 (cells)
+P1     rdc_chan, 64 entries         placement   -7.1      -205.6     n/a     n/a       n/a    10,718
+P2     rdc_chan, 32 entries         placement   -3.9      -3.9       n/a     n/a       n/a    7,793
+P2     rdc_top, 32 entries          placement   -2.9      -2.9       n/a     n/a       n/a    85,253
+B1     benches, 32 entries          RTL         n/a       n/a        n/a     n/a       n/a    n/a
+=====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
+
+Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
+``b1_benches.rst`` (B1).
