@@ -29,7 +29,7 @@ early: chan-place chan-views top-synth
 # Own verification
 # ------------------------------------------------------------
 formal:
-	sby -f -d $(BUILD_DIR)/formal/rdc_match formal/rdc_match.sby
+	sby -f -j 2 --prefix $(BUILD_DIR)/formal/rdc_match formal/rdc_match.sby
 
 # ------------------------------------------------------------
 # Sign-off of every level
