@@ -176,7 +176,8 @@ The same-address lookups of one cycle follow from these rules. In the order
 above, they hit E while each passes its test. The first that fails
 allocates F, or is held with every later one if its set or queue is full.
 Every later lookup then hits F, which is not issued and has a port count of 0,
-except where merging is disabled or the revision B cap is reached. Such a
+except where merging is disabled, where ``COMBINE_EN`` is 0 and F's mask does
+not cover the lookup's mask, or where the revision B cap is reached. Such a
 lookup would need a second allocation for A in one cycle, so it is held. With
 merging disabled, same-address lookups are therefore taken one per cycle.
 
