@@ -41,20 +41,19 @@ set_load 10 [all_outputs]
 # plus its wire to the pin of the farthest copy of the partition, at
 # 0.5 ps/um of buffered M5 and M6. An output budget is the same wire plus
 # the logic and setup ahead of the capturing register. Each sum is rounded
-# up to leave margin for the top's own paths. Distances come from
-# the top floorplan (partitions of about 100 um in one row with 12 um
-# channels, a 30 um north strip, a 90 um south strip, APB and resets on the
-# west).
+# up to leave margin for the top's own paths. Distances come from the top
+# floorplan: partitions of about 130 um in one row at a 140 um pitch, a
+# 40 um north strip, a 110 um south strip, APB and resets on the west.
 #
 #   pins          top register                     wire (um)  logic (ps)  budget (ps)
-#   lk_* in       steering register, north strip   350        0           300
-#   lk_ready      steering hold and ready logic    350        150         400
-#   cfg_* in      APB core side, west strip        420        0           350
-#   cfg_rdata     APB read data select, west       420        100         350
-#   rst_n         reset pipeline, west strip       420        0           350
-#   bq_ready      scheduler output buffer, south   100        0           150
-#   bq_* out      scheduler output buffer, south   100        100         200
-#   ret_* in      return engine, south strip       100        150         300
+#   lk_* in       steering register, north strip   420        0           300
+#   lk_ready      steering hold and ready logic    420        150         400
+#   cfg_* in      APB core side, west strip        510        0           350
+#   cfg_rdata     APB read data select, west       510        100         400
+#   rst_n         reset pipeline, west strip       510        0           350
+#   bq_ready      scheduler output buffer, south   120        0           150
+#   bq_* out      scheduler output buffer, south   120        100         200
+#   ret_* in      return engine, south strip       120        150         300
 #   wl_* out      return engine grant, south       300        300         600
 #   scan_*        40% of the period
 source /opt/signoff/sdc.tcl
@@ -70,7 +69,7 @@ set_output_delay {*}$outside -min 0   [get_ports {lk_ready[*]}]
 set config [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay  {*}$outside -max 350 $config
 set_input_delay  {*}$outside -min 0   $config
-set_output_delay {*}$outside -max 350 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]
 
 # South edge, queues, return and lists

@@ -9,15 +9,16 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import stage
 
-LEVEL = stage.env("LEVEL")
-TOP_LAYER = {"rdc_chan": "M6", "rdc_top": "M7"}
-UTILIZATION = 52.0
+# Targets
+LEVEL              = stage.env("LEVEL")
+TOP_LAYER          = {"rdc_chan": "M6", "rdc_top": "M7"}
+UTILIZATION        = 52.0
 UTILIZATION_GROWTH = 8.0
-KEEPOUT = 5.0
-CHANNEL = 12.0
-STAGING_CHANNEL = 30.0
-CHAINS = 8
-SLVT_SHARE = 28.0
+KEEPOUT            = 5.0
+CHANNEL            = 12.0
+STAGING_CHANNEL    = 30.0
+CHAINS             = 8
+SLVT_SHARE         = 28.0
 
 design = stage.open_database(stage.env("IN"))
 block = design.getBlock()
@@ -36,10 +37,6 @@ def result(name, passed, detail):
     lines.append(f"{'PASS' if passed else 'FAIL'}  {name:28s} {detail}")
     if not passed:
         failures.append(f"{name}: {detail}")
-
-
-def natural(name):
-    return [int(number) for number in re.findall(r"\d+", name)]
 
 
 # ------------------------------------------------------------
@@ -79,6 +76,7 @@ utilization = 100.0 * used / core.area()
 if LEVEL == "rdc_chan":
     sized = float(flow.get("floorplan", {}).get("UTILIZATION", "0"))
     result("core sized at utilization", sized == UTILIZATION, f"UTILIZATION={sized:g}, target {UTILIZATION:g}")
+    # Taps and repair buffers may add up to the growth allowance
     result("utilization after repair", UTILIZATION - 1 <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
            f"{utilization:.1f}%, allowed {UTILIZATION - 1:g} to {UTILIZATION + UTILIZATION_GROWTH:g}%")
 else:
@@ -86,6 +84,16 @@ else:
     result("outline about 2:1, long edges N/S", 1.8 <= ratio <= 2.3,
            f"{um(die.dx()):.1f} x {um(die.dy()):.1f} um, ratio {ratio:.2f}")
     lines.append(f"      utilization                  {utilization:.1f}%")
+
+# Every supply pin of every instance, macros included, must be on a net of
+# its own kind
+floating = []
+for inst in insts:
+    for term in inst.getITerms():
+        kind = term.getSigType()
+        if kind in ("POWER", "GROUND") and (term.getNet() is None or term.getNet().getSigType() != kind):
+            floating.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+result("supplies connected", not floating, f"{len(floating)} supply pins off their net {floating[:3]}")
 
 logic = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
 slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
@@ -311,10 +319,12 @@ else:
         lengths.append(len(order))
         if error:
             problems.append(f"chain {index}: {error} after {len(order)} flops")
-        expected = sorted((inst.getName() for inst in macros if inst.getMaster().getName() == "rdc_chan"),
-                          key=natural) if LEVEL == "rdc_top" and index < CHAINS else []
-        if passed != expected:
-            problems.append(f"chain {index}: partitions {passed}, wanted {expected}")
+        # Clock chains of the top pass every partition in row order, either way
+        row = [inst.getName() for inst in sorted(
+            (inst for inst in macros if inst.getMaster().getName() == "rdc_chan"),
+            key=lambda inst: inst.getLocation()[0])] if LEVEL == "rdc_top" and index < CHAINS else []
+        if passed not in (row, row[::-1]):
+            problems.append(f"chain {index}: partitions {passed}, wanted {row} in either order")
     missing = flops - set(seen)
     twice = len(seen) - len(set(seen))
     clock_chains = lengths[:CHAINS]

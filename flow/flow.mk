@@ -27,10 +27,10 @@ rdc_chan.pins         := PIN_CORNER=2.16
 rdc_chan.taps         := KEEPOUT=5 MACRO_HALO=2.7
 rdc_chan.pdn          :=
 rdc_chan.global_place := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6 PLACE_DENSITY=0.60
-rdc_chan.scan         := SCAN_CHAINS="clk=0,1,2,3,4,5,6,7" SCAN_DIRECTION=east
+rdc_chan.scan         := SCAN_CHAINS="clk=0,1,2,3,4,5,6,7" SCAN_DIRECTION=west
 rdc_chan.place        := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6
 rdc_chan.views        := $(BUILD_DIR)/rdc_chan/rdc_chan.lef $(BUILD_DIR)/rdc_chan/rdc_chan.slow.lib \
-                         $(BUILD_DIR)/rdc_chan/rdc_chan.fast.lib
+                         $(BUILD_DIR)/rdc_chan/rdc_chan.typical.lib $(BUILD_DIR)/rdc_chan/rdc_chan.fast.lib
 
 # ------------------------------------------------------------
 # Settings of rdc_top, by stage
@@ -40,14 +40,14 @@ rdc_top.block_libs    := BLOCK_LIB_SLOW=$(BUILD_DIR)/rdc_chan/rdc_chan.slow.lib 
 
 rdc_top.synth         := KEEP_MODULES="rdc_client_in rdc_return rdc_xbar rdc_sched_out rdc_apb rdc_reset" \
                          BLACKBOXES="rdc_chan" CLOCK_PERIOD=1250
-rdc_top.strips        := NORTH_STRIP=30 SOUTH_STRIP=90 WEST_STRIP=30 EAST_STRIP=4.32 CHANNEL=12
+rdc_top.strips        := NORTH_STRIP=40 SOUTH_STRIP=110 WEST_STRIP=30 EAST_STRIP=4.32 CHANNEL=12
 rdc_top.floorplan     := BLOCK_LEF=$(BUILD_DIR)/rdc_chan/rdc_chan.lef CORE_MARGIN=2.16 $(rdc_top.strips)
 rdc_top.macros        := STAGING_CHANNEL=30 STAGING_GAP=4.32 $(rdc_top.strips)
 rdc_top.pins          := PIN_CORNER=4.32
 rdc_top.taps          := KEEPOUT=5 MACRO_HALO=1.08
 rdc_top.pdn           :=
 rdc_top.global_place  := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 PLACE_DENSITY=0.60 $(rdc_top.block_libs)
-rdc_top.scan          := SCAN_CHAINS="clk=0,1,2,3,4,5,6,7 apb_pclk=8" SCAN_DIRECTION=west PARTITION=rdc_chan
+rdc_top.scan          := SCAN_CHAINS="clk=0,1,2,3,4,5,6,7 apb_pclk=8" SCAN_DIRECTION=east PARTITION=rdc_chan
 rdc_top.place         := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top.block_libs)
 
 # ------------------------------------------------------------
@@ -65,6 +65,7 @@ $(BUILD_DIR)/$(1)/$(2).hash: $(4) FORCE
 
 $(3): $(BUILD_DIR)/$(1)/$(2).hash
 	@echo "== $(1) $(2)"
+	@test -d "$$$$FLOW_HOME/platforms/asap7" || { echo "error: FLOW_HOME must name the flow directory of OpenROAD-flow-scripts"; exit 1; }
 	@env $(5) $(6) > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || \
 	  { tail -40 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
 	@if grep -E "STA-[0-9]+\].*not found" $(BUILD_DIR)/$(1)/$(2).log; then \
@@ -150,7 +151,7 @@ $(eval $(call stage,rdc_chan,abstract,$(BUILD_DIR)/rdc_chan/rdc_chan.lef,\
   IN=$(BUILD_DIR)/rdc_chan/placed.odb OUT=$(BUILD_DIR)/rdc_chan/rdc_chan.lef,\
   $(TCL_STAGE) $(FLOW_DIR)/rdc_chan/abstract.tcl))
 
-$(foreach corner,slow fast,$(eval $(call stage,rdc_chan,view_$(corner),$(BUILD_DIR)/rdc_chan/rdc_chan.$(corner).lib,\
+$(foreach corner,slow typical fast,$(eval $(call stage,rdc_chan,view_$(corner),$(BUILD_DIR)/rdc_chan/rdc_chan.$(corner).lib,\
   $(BUILD_DIR)/rdc_chan/placed.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/rdc_chan/view.tcl \
   constraints/rdc_chan.func.sdc,\
   IN=$(BUILD_DIR)/rdc_chan/placed.odb OUT=$(BUILD_DIR)/rdc_chan/rdc_chan.$(corner).lib CORNER=$(corner) \

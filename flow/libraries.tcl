@@ -30,6 +30,11 @@ set libs(fast) [concat \
   [cell_libs FF {LVT SLVT} $logic_groups] \
   [cell_libs FF RVT {INVBUF SEQ}]]
 
+# Typical, for the partition's own view that sign-off reads
+set libs(typical) [concat \
+  [cell_libs TT {LVT SLVT} $logic_groups] \
+  [cell_libs TT RVT {INVBUF SEQ}]]
+
 # Synthesis maps to LVT at the slow corner
 set synth_libs [concat [cell_libs SS LVT $logic_groups] [cell_libs SS RVT SEQ]]
 

@@ -11,7 +11,11 @@ estimate_parasitics -placement
 # ------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------
+# Buffers on nets that cross a partition land over it, far from any row,
+# so they are legalized before setup repair sees their wires.
 repair_design
+detailed_placement -max_displacement {150 150}
+estimate_parasitics -placement
 
 # ------------------------------------------------------------
 # Setup repair

@@ -3,7 +3,6 @@
 # ============================================================
 
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -12,10 +11,6 @@ import stage
 
 design = stage.open_database(stage.env("IN"))
 block = design.getBlock()
-
-
-def natural(name):
-    return [int(number) for number in re.findall(r"\d+", name)]
 
 
 # ------------------------------------------------------------
@@ -57,7 +52,7 @@ for inst in flops:
 # ------------------------------------------------------------
 # The flops of a domain are cut into bands of equal count from north to
 # south, one band a chain, and each band is ordered along x in the
-# direction that leads to the chain's scan output.
+# direction of the chain's next stop: the scan output or the partitions.
 def bands(insts, count, eastward):
     ordered = sorted(insts, key=lambda inst: (-inst.getLocation()[1], inst.getLocation()[0]))
     size = len(ordered) / count
@@ -107,11 +102,15 @@ def connect_input(iterm, net):
     iterm.connect(net)
 
 
+eastward = os.environ.get("SCAN_DIRECTION", "east") == "east"
+
+# Partitions are passed in row order, starting from the end of the row that
+# the top's own flops lead to.
 partition_master = os.environ.get("PARTITION", "")
 partitions = []
 if partition_master:
-    partitions = sorted(stage.macros(block, partition_master), key=lambda inst: natural(inst.getName()))
-eastward = os.environ.get("SCAN_DIRECTION", "east") == "east"
+    partitions = sorted(stage.macros(block, partition_master),
+                        key=lambda inst: inst.getLocation()[0], reverse=eastward)
 
 report = []
 for entry in stage.env("SCAN_CHAINS").split():
@@ -128,8 +127,7 @@ for entry in stage.env("SCAN_CHAINS").split():
                 output.connect(odb.dbNet_create(block, block.makeNewNetName()))
             net = output.getNet()
 
-        # Each partition's chain of the same index follows the top's own
-        # flops, in row order
+        # Each partition's chain of the same index follows the top's own flops
         if domain == "clk":
             for partition in partitions:
                 connect_input(partition.findITerm(f"scan_in[{index}]"), net)

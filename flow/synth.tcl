@@ -89,8 +89,21 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D $period
+
+# The flow's speed script without its closing buffering and sizing: the
+# buffers it adds (a sixth of the cells) are placed blind, and placement
+# repair buffers and sizes with real wires instead.
+set script $out_dir/abc.script
+set speed_script [open $::env(FLOW_HOME)/scripts/abc_speed.script]
+set channel [open $script w]
+foreach line [split [read $speed_script] "\n"] {
+  if {![regexp {^(buffer|upsize|dnsize)\M} $line]} {
+    puts $channel $line
+  }
+}
+close $speed_script
+close $channel
+abc -script $script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period
 splitnets
 opt_clean -purge
 

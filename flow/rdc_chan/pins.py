@@ -23,17 +23,17 @@ corner = stage.microns(block, float(stage.env("PIN_CORNER")))
 # North edge
 # ------------------------------------------------------------
 # Configuration comes from the APB unit on the west, the lookup ports from
-# the steering registers of client ports 0 to 3, west to east. Scan enters
-# at the west corner and leaves at the east corner, next to the neighbouring
-# partitions in the row.
-north = bits("scan_in")
+# the steering registers of client ports 0 to 3, west to east. The top runs
+# its chains through the row from east to west, so scan leaves at the west
+# corner and enters at the east corner, next to the neighbouring partitions.
+north = bits("scan_out")
 north += bits("cfg_valid") + bits("cfg_write") + bits("cfg_addr") + bits("cfg_wdata") + bits("cfg_rdata")
 for port in range(4):
     north += bits("lk_valid", port, port) + bits("lk_ready", port, port)
     north += bits("lk_addr", 36 * port, 36 * port + 35)
     north += bits("lk_mask", 2 * port, 2 * port + 1)
     north += bits("lk_tag", 10 * port, 10 * port + 9)
-north += bits("scan_out")
+north += bits("scan_in")
 
 # ------------------------------------------------------------
 # South edge
