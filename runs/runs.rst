@@ -16,7 +16,9 @@ P1     rdc_chan, 64 entries         placement   -7.1      -205.6     n/a     n/a
 P2     rdc_chan, 32 entries         placement   -3.9      -3.9       n/a     n/a       n/a    7,793
 P2     rdc_top, 32 entries          placement   -2.9      -2.9       n/a     n/a       n/a    85,253
 B1     benches, 32 entries          RTL         n/a       n/a        n/a     n/a       n/a    n/a
+P3     rdc_chan, committed flow     placement   +0.8      0.0        n/a     n/a       n/a    7,720
+P3     rdc_top, committed flow      placement   -60.7     -5,776.6   n/a     n/a       n/a    80,685
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
-``b1_benches.rst`` (B1).
+``b1_benches.rst`` (B1), ``p3_committed_flow.rst`` (P3).

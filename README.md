@@ -13,7 +13,7 @@ functional ECO on revision A's routed partition.
 
 ![rdc_top after placement](runs/img/rdc_top_placed.png)
 
-The picture shows `rdc_top` after placement in run P2: the four partitions in
+The picture shows `rdc_top` after placement in run P3: the four partitions in
 one row, the staging SRAM pairs in the south strip, and the client registers
 in the north strip.
 
@@ -34,19 +34,19 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS -3.9 ps after placement | P2 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -2.9 ps after placement | P2 |
+| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +0.8 ps after placement | P3 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -60.7 ps after placement | P3 |
 | Hold at the fast corner | >= 0 | not measured (no clock tree) | |
 | Lookups per cycle (workload) | >= 3.98 | 4.00 | B1 |
 | Bursts per cycle (workload) | >= 3.98 | 4.00 | B1 |
 | Return data (workload) | >= 102.0 GB/s | 102.4 GB/s | B1 |
 | Request latency, north pins to scheduler | <= 10 cycles | 9 | B1 |
 | Return latency, south pins to first waiter | <= 8 cycles | 7 | B1 |
-| Partition utilization | 52% | 51% (core 7,793 um2 of cells) | P2 |
-| Top outline | about 2:1, long edges N/S | 585.4 x 283.0 um (2.07) | P2 |
-| Channels between partitions | <= 12 um | 11.66 um | P2 |
-| SLVT share per level | <= 28% | 0% at both levels | P2 |
-| Partition cells | about 24,000 planned | 51,942 (TABLE_ENTRIES 32) | S1 |
+| Partition utilization | 52% | 52% at the floorplan, 54.7% after repair | P3 |
+| Top outline | about 2:1, long edges N/S | 568.1 x 278.6 um (2.04) | P3 |
+| Channels between partitions | <= 12 um | 11.66 um | P3 |
+| SLVT share per level | <= 28% | 0% at both levels | P3 |
+| Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
 | Static IR drop | 0.8% partition, 1.7% top | not measured | |
 | DRC, LVS, antennas | clean | not run (no GDS) | |
 | Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done | |
