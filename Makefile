@@ -7,6 +7,7 @@ LEVELS      := rdc_chan rdc_top
 
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: ci early formal signoff clean
 
