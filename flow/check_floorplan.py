@@ -200,6 +200,10 @@ else:
             wrong.append(f"{partition.getName()}: RAM pins do not face the channel")
         if abs(channel - STAGING_CHANNEL) > 0.1:
             wrong.append(f"{partition.getName()}: channel {channel:.2f} um")
+        area = (pair[0].getBBox().xMax(), pair[0].getBBox().yMin(), pair[1].getBBox().xMin(), pair[0].getBBox().yMax())
+        inside = [cell.getName() for cell in cells if overlaps(cell.getBBox(), area)]
+        if inside:
+            wrong.append(f"{partition.getName()}: {len(inside)} cells in the RAM channel")
     result("staging RAM pairs mirrored", not wrong, f"{wrong[:2]}")
 
 # ------------------------------------------------------------

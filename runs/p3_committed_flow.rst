@@ -32,3 +32,15 @@ stage. The grant loop needs restructuring in the RTL before the clock tree and
 routing (open). The partition's utilization after repair, 54.7%, is above the
 52% target, since the core is sized at 52% from the synthesized area and
 repair adds cells. The floorplan checks passed at both levels, with 0% SLVT.
+
+Run P4 repeated the top with the rows of each 30 um staging SRAM channel cut,
+so that no cell can be placed there (review finding R11), and the check that
+holds the channel empty. The top then met setup after placement::
+
+    worst slack max 2.4   tns max 0.0   Design area 80495 um^2 52% utilization.
+
+Its worst path runs from ``u_xbar/g_port[0].age`` to ``u_return0/pointer[4]``.
+Both levels are over their cell ceilings after placement: ``rdc_chan`` has
+48,951 cells against 48,000, and ``rdc_top`` 49,933 against 30,000 (largest
+units ``rdc_xbar`` 8.1k, ``rdc_sched_out`` 6.9k, each ``rdc_return`` 5.5k).
+Both need RTL reductions (open).

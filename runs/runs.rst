@@ -18,7 +18,8 @@ P2     rdc_top, 32 entries          placement   -2.9      -2.9       n/a     n/a
 B1     benches, 32 entries          RTL         n/a       n/a        n/a     n/a       n/a    n/a
 P3     rdc_chan, committed flow     placement   +0.8      0.0        n/a     n/a       n/a    7,720
 P3     rdc_top, committed flow      placement   -60.7     -5,776.6   n/a     n/a       n/a    80,685
+P4     rdc_top, SRAM channel rows   placement   +2.4      0.0        n/a     n/a       n/a    80,495
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
-``b1_benches.rst`` (B1), ``p3_committed_flow.rst`` (P3).
+``b1_benches.rst`` (B1), ``p3_committed_flow.rst`` (P3 and P4).

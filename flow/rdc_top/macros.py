@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+import odb
 import stage
 
 design = stage.open_database(stage.env("IN"))
@@ -58,6 +59,7 @@ rams = sorted(stage.macros(block, "fakeram7_64x256"), key=by_index)
 if len(rams) != 8:
     sys.exit(f"error: expected 8 staging RAMs, found {len(rams)}")
 channel = length("STAGING_CHANNEL")
+channels = []
 for index, partition in enumerate(partitions):
     west, east = rams[2 * index], rams[2 * index + 1]
     box = partition.getBBox()
@@ -65,6 +67,28 @@ for index, partition in enumerate(partitions):
     ram_y = stage.snap_down(box.yMin() - length("STAGING_GAP") - west.getMaster().getHeight(), y_grid)
     place(west, "MY", centre - channel // 2 - west.getMaster().getWidth(), ram_y)
     place(east, "R0", centre + channel // 2, ram_y)
+    channels.append((centre - channel // 2, ram_y, centre + channel // 2, ram_y + west.getMaster().getHeight()))
+
+# ------------------------------------------------------------
+# Channels kept for pin escape
+# ------------------------------------------------------------
+# Each channel carries its two RAMs' 1,040 signal pins, so the rows are cut
+# across it and no cell takes its tracks.
+for left, bottom, right, top in channels:
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if box.yMin() >= top or box.yMax() <= bottom or box.xMax() <= left or box.xMin() >= right:
+            continue
+        site = row.getSite()
+        name, origin, orient = row.getName(), row.getOrigin(), row.getOrient()
+        odb.dbRow_destroy(row)
+        pieces = [(origin[0], left), (right, box.xMax())]
+        for piece, (start, end) in enumerate(pieces):
+            start = stage.snap_up(start - origin[0], site.getWidth()) + origin[0]
+            count = (end - start) // site.getWidth()
+            if count > 0:
+                odb.dbRow_create(block, f"{name}_{piece}", site, start, origin[1], orient,
+                                 "HORIZONTAL", count, site.getWidth())
 
 for inst in partitions + rams:
     box = inst.getBBox()

@@ -13,7 +13,7 @@ functional ECO on revision A's routed partition.
 
 ![rdc_top after placement](runs/img/rdc_top_placed.png)
 
-The picture shows `rdc_top` after placement in run P3: the four partitions in
+The picture shows `rdc_top` after placement in run P4: the four partitions in
 one row, the staging SRAM pairs in the south strip, and the client registers
 in the north strip.
 
@@ -35,7 +35,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +0.8 ps after placement | P3 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -60.7 ps after placement | P3 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS +2.4 ps after placement | P4 |
 | Hold at the fast corner | >= 0 | not measured (no clock tree) | |
 | Lookups per cycle (workload) | >= 3.98 | 4.00 | B1 |
 | Bursts per cycle (workload) | >= 3.98 | 4.00 | B1 |
@@ -47,6 +47,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Channels between partitions | <= 12 um | 11.66 um | P3 |
 | SLVT share per level | <= 28% | 0% at both levels | P3 |
 | Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
+| Cells after placement | rdc_chan 48,000, rdc_top 30,000 (ceilings) | 48,951 and 49,933 (over) | P4 |
 | Static IR drop | 0.8% partition, 1.7% top | not measured | |
 | DRC, LVS, antennas | clean | not run (no GDS) | |
 | Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done | |
