@@ -79,19 +79,18 @@
    // ============================================================
    // Table
    // ============================================================
-@@ -179,6 +184,32 @@
+@@ -179,6 +184,31 @@
    end
  
    // ============================================================
 +  // Waiter cap on the open entry
 +  // ============================================================
-+  // The merges left under the cap come from registers alone and are only
-+  // compared with the count of earlier lookups of the address, to keep an
-+  // adder out of the loop. Only the first lookup over the cap may allocate,
-+  // and the later ones join its new entry or are held.
++  // The merge position shares its adder with the peak total. Only the first
++  // lookup of an address over the cap may allocate, and the later ones join
++  // its new entry or are held.
 +  logic                                no_cap;
 +  logic [NUM_PORTS-1:0][1:0]           rank;
-+  logic [NUM_PORTS-1:0][TOTAL_W:0]     cap_left;
++  logic [NUM_PORTS-1:0][TOTAL_W-1:0]   position;
 +  logic [NUM_PORTS-1:0]                cap_open;
 +  logic [NUM_PORTS-1:0]                cap_turn;
 +
@@ -102,9 +101,9 @@
 +      for (int r = 0; r < NUM_PORTS; r++) begin
 +        rank[q] = rank[q] + 2'(earlier_same[q][r]);
 +      end
-+      cap_left[q] = (TOTAL_W + 1)'(waiter_cap) - (TOTAL_W + 1)'(view_total[q]);
-+      cap_open[q] = no_cap | (~cap_left[q][TOTAL_W] & (cap_left[q][TOTAL_W-1:0] > TOTAL_W'(rank[q])));
-+      cap_turn[q] = no_cap | (rank[q] == '0) | (~cap_left[q][TOTAL_W] & (cap_left[q][TOTAL_W-1:0] >= TOTAL_W'(rank[q])));
++      position[q] = view_total[q] + TOTAL_W'(rank[q]);
++      cap_open[q] = below_cap(waiter_cap, position[q]);
++      cap_turn[q] = no_cap | (rank[q] == '0) | (position[q] <= TOTAL_W'(waiter_cap));
 +    end
 +  end
 +
@@ -112,7 +111,7 @@
    // Open entry: own test, then every earlier lookup of the address
    // ============================================================
    logic [NUM_PORTS-1:0] close_now;
-@@ -191,16 +222,17 @@
+@@ -191,16 +221,17 @@
        open_ok[q]   = merge_en & view_open[q] & ~close_now[q] & ~view_count[q][CNT_W-1] & ((combine_en & ~view_issued[q]) | covers(view_mask[q], match_mask[q]));
      end
      for (int q = 0; q < NUM_PORTS; q++) begin
@@ -134,7 +133,7 @@
  
    always_comb begin
      for (int q = 0; q < NUM_PORTS; q++) begin
-@@ -210,10 +242,13 @@
+@@ -210,10 +241,13 @@
      end
      for (int q = 0; q < NUM_PORTS; q++) begin
        for (int a = 0; a < NUM_PORTS; a++) begin
@@ -150,7 +149,7 @@
        end
      end
    end
-@@ -245,7 +280,6 @@
+@@ -245,7 +279,6 @@
    // ============================================================
    logic [NUM_PORTS-1:0][MASK_W-1:0]  new_mask;
    logic [NUM_PORTS-1:0][2:0]         new_total;
@@ -158,7 +157,7 @@
  
    always_comb begin
      for (int q = 0; q < NUM_PORTS; q++) begin
-@@ -267,11 +301,9 @@
+@@ -267,11 +300,9 @@
      for (int a = 0; a < NUM_PORTS; a++) begin
        new_mask[a]  = match_mask[a];
        new_total[a] = 3'd1;
@@ -170,3 +169,12 @@
        end
      end
    end
+@@ -593,7 +624,7 @@
+   // a short thermometer.
+   always_comb begin
+     for (int q = 0; q < NUM_PORTS; q++) begin
+-      open_total[q] = view_total[q] + TOTAL_W'(rank[q]) + TOTAL_W'(1);
++      open_total[q] = position[q] + TOTAL_W'(1);
+     end
+     open_peak = '0;
+     for (int q = 0; q < NUM_PORTS; q++) begin

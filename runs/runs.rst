@@ -19,7 +19,8 @@ B1     benches, 32 entries          RTL         n/a       n/a        n/a     n/a
 P3     rdc_chan, committed flow     placement   +0.8      0.0        n/a     n/a       n/a    7,720
 P3     rdc_top, committed flow      placement   -60.7     -5,776.6   n/a     n/a       n/a    80,685
 P4     rdc_top, SRAM channel rows   placement   +2.4      0.0        n/a     n/a       n/a    80,495
+T1     rdc_chan_b, waiter cap       placement   -1.1      -1.1       n/a     n/a       n/a    7,818
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
-``b1_benches.rst`` (B1), ``p3_committed_flow.rst`` (P3 and P4).
+``b1_benches.rst`` (B1), ``p3_committed_flow.rst`` (P3 and P4), ``t1_revision_b_trial.rst`` (T1).

@@ -31,6 +31,73 @@ name = "shift"
 sdc  = ["constraints/rdc_chan.shift.sdc"]
 
 # ------------------------------------------------------------
+# Port budgets, derived from the top floorplan
+# ------------------------------------------------------------
+# Each budget is the top register's clock-to-output plus its wire to the
+# farthest partition copy, and for outputs the logic and setup ahead of the
+# top's capturing register (derivation in the partition SDC).
+[[timing.port]]
+name      = ["lk_valid*", "lk_addr*", "lk_mask*", "lk_tag*", "lk_ready*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["bq_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.200]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["ret_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["rst_n", "clk"]
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["wl_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 [[macro]]
