@@ -34,6 +34,8 @@ rdc_chan.cts          := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6 SETUP_MA
                          CLOCK_PORTS=clk MAX_DISPLACEMENT="500 100"
 rdc_chan.global_route := $(rdc_chan.cts)
 rdc_chan.detail_route := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6
+rdc_chan.eco          := SDC=constraints/rdc_chan.func.sdc TOP_LAYER=M6 SETUP_MARGIN=5 HOLD_MARGIN=0 \
+                         CLOCK_PORTS=clk
 rdc_chan.gds          := DESIGN=rdc_chan
 rdc_chan.views        := $(BUILD_DIR)/rdc_chan/rdc_chan.lef $(BUILD_DIR)/rdc_chan/rdc_chan.slow.lib \
                          $(BUILD_DIR)/rdc_chan/rdc_chan.typical.lib $(BUILD_DIR)/rdc_chan/rdc_chan.fast.lib
@@ -60,6 +62,8 @@ rdc_top.cts           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MAR
                          $(rdc_top.block_libs)
 rdc_top.global_route  := $(rdc_top.cts)
 rdc_top.detail_route  := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top.block_libs)
+rdc_top.eco           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=0 \
+                         CLOCK_PORTS="clk apb_pclk" $(rdc_top.block_libs)
 rdc_top.gds           := DESIGN=rdc_top EXTRA_LEFS=$(BUILD_DIR)/rdc_chan/rdc_chan.lef \
                          EXTRA_GDS=$(BUILD_DIR)/rdc_chan/final.gds
 
@@ -168,6 +172,15 @@ $(call stage,$(1),detail_route,$(BUILD_DIR)/$(1)/final.odb,\
   IN=$(BUILD_DIR)/$(1)/global_route.odb OUT=$(BUILD_DIR)/$(1)/final.odb $($(1).detail_route),\
   $(TCL_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
+# The ECO stage stands apart from the chain to the GDS: in run P6 its
+# detailed route on the partition diverged (1.4 million violations at 60%
+# of the first pass) and was stopped.
+$(call stage,$(1),eco,$(BUILD_DIR)/$(1)/eco.odb,\
+  $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/eco.tcl \
+  constraints/$(1).func.sdc $(3),\
+  IN=$(BUILD_DIR)/$(1)/final.odb OUT=$(BUILD_DIR)/$(1)/eco.odb $($(1).eco),\
+  $(TCL_STAGE) $(FLOW_DIR)/eco.tcl)
+
 $(call stage,$(1),congestion,$(BUILD_DIR)/$(1)/congestion.png,\
   $(BUILD_DIR)/$(1)/global_route.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/congestion.py,\
   IN=$(BUILD_DIR)/$(1)/global_route.odb GUIDES=$(BUILD_DIR)/$(1)/global_route.guide \
@@ -215,10 +228,11 @@ $(foreach corner,slow typical fast,$(eval $(call stage,rdc_chan,view_$(corner),$
 # Targets
 # ------------------------------------------------------------
 FLOW_STAGES := synth floorplan macros pins taps pdn global_place scan place picture check \
-               cts global_route congestion detail_route final_check gds
+               cts global_route congestion detail_route eco final_check gds
 output.synth := synth.v
 output.place := placed.odb
 output.detail_route := final.odb
+output.eco := eco.odb
 output.gds := final.gds
 output.check := check.txt
 output.final_check := final_check.txt

@@ -99,6 +99,24 @@ name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
 # ------------------------------------------------------------
+# Reserved register bits
+# ------------------------------------------------------------
+# BGMAP packs four 6-bit fields on byte lanes, and CTRL uses two bits: the
+# bits between them are reserved, read 0 and ignore writes (specification,
+# register map). PEAK_WAITERS and VALID_ENTRIES are narrower than bit 7.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[14]", "cfg_wdata[15]",
+          "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of the BGMAP register, written but not stored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[7]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[22]",
+          "cfg_rdata[23]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "reserved read-data bits, which read 0 in every register"
+
+# ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
 [[inserted]]

@@ -26,6 +26,10 @@ proc delay_root_for_partitions {block pins port liberty delay_cell} {
   foreach iterm $pins {
     $iterm connect $port_net
   }
+  # The pins were joined in the database behind the estimator's back, and
+  # repair_clock_nets can then stop with EST-0104 (inconsistent parasitics
+  # state, seen once in the top's tree stage): estimate afresh first.
+  estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement
 
