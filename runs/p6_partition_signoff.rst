@@ -113,3 +113,24 @@ Utilization                    61%                  61.0%
 Detailed-route violations      0 (lost in fill)     0
 Power (mW, sign-off)           n/a                  42.35
 =============================  ===================  ====================
+
+Second whole sign-off run
+=========================
+
+The same layout, with the reserved bits under ``[[allow]]``, the pending list
+cut to what fails, and ``--record`` (figures in ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN rdc_chan (not signed off): 25 passed; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures of that run: static IR drop 0.66% on VDD and 0.70% on VSS (limit
+0.8%, with the M6 supply pins as ideal sources); DRC 0 judged violations on
+the drawn windows (12,339 markers in rules that stock blocks break, not
+judged); LVS by metal trace: 0 shorts, 0 of 59,241 nets open; gate-level
+simulation of the synthesized and final netlists passed every test; clock
+arrival 314 ps at the slow corner, register skew 77.4 ps, port-register skew
+51.0 ps (limit 62.5), clock slew 53.6 ps (limit 60); power 42.35 mW at the
+typical corner (39.87 mW of it in the register files' stated power).
+
+The scan shift simulation of the routed netlist (``make scan-rdc_chan``)
+shifted through all eight chains (640 or 641 flops each) with 0 errors.
