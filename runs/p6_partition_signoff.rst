@@ -134,3 +134,8 @@ typical corner (39.87 mW of it in the register files' stated power).
 
 The scan shift simulation of the routed netlist (``make scan-rdc_chan``)
 shifted through all eight chains (640 or 641 flops each) with 0 errors.
+
+``runs/img/rdc_chan_routed.png`` shows the routed, filled partition from
+``flow/picture.py``: register files blue, flops green, SLVT cells red, other
+cells and fillers grey. The SLVT cells cluster west of the centre, in the
+match logic between the west register files.

@@ -19,15 +19,15 @@ in the north strip.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed at 1.25 ns. The partition `rdc_chan` has a balanced
-clock tree and routes globally with no overflow at +9.8 ps setup and +13.9 ps
-hold (run P5); its detailed route finished with no violation, but the stage
-then stopped in fill and the database was lost, so no final database, GDS or
-routed partition view exists yet. The top has had clock-tree trials only. No
-whole `signoff` run has been made at either level, so no level has SIGNOFF
-PASS. Revision B exists as an RTL patch with its own bench; its ECO on a routed
-database is not done. The open items stand in `signoff/pending`.
+The design is **not signed off**. The partition `rdc_chan` is routed, filled
+and streamed to GDS, and its whole sign-off run says SIGNOFF OPEN with 25
+checks passed and two open (run P6): setup misses by 7.25 ps at one endpoint,
+and one tie cell drives 505 buffers (slew 3.75 ns) while 12 input ports meet
+logic with no buffer. A scripted ECO stage that mends all three exists
+(`make chan-eco`), but its detailed route diverged and it is not in the chain
+to the GDS. TOP_STATUS Revision B exists as an RTL patch with its own bench;
+its ECO on a routed database is not done. The open items stand in
+`signoff/pending`.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
 section).
@@ -41,24 +41,27 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +9.8 ps after global route | P5 |
+| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS -7.25 ps at sign-off, one endpoint (open) | P6 |
 | Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS +2.4 ps after placement | P4 |
-| Hold at the fast corner, rdc_chan | >= 0 | +13.9 ps after global route | P5 |
+| Hold, every corner, rdc_chan | >= 0 | +3.19 ps at sign-off | P6 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
-| Detailed-route violations, rdc_chan | 0 | 0 (database lost in fill) | P5 |
+| Detailed-route violations, rdc_chan | 0 | 0 | P6 |
+| Pin slew, rdc_chan | <= 0.32 ns | 3.75 ns at 497 pins behind one tie cell (open) | P6 |
+| Port buffers, rdc_chan | every port | 12 input ports meet logic directly (open) | P6 |
+| Clock skew at port registers, rdc_chan | <= 62.5 ps | 51.0 ps (slow corner) | P6 |
 | Lookups per cycle (workload) | >= 3.98 | 4.00 | B1 |
 | Bursts per cycle (workload) | >= 3.98 | 4.00 | B1 |
 | Return data (workload) | >= 102.0 GB/s | 102.4 GB/s | B1 |
 | Request latency, north pins to scheduler | <= 10 cycles | 9 | B1 |
 | Return latency, south pins to first waiter | <= 8 cycles | 7 | B1 |
-| Partition utilization | 52% | 52% at the floorplan, 61% after the tree and hold repair | P5 |
+| Partition utilization | 52% | 52% at the floorplan, 61.0% routed (own check allows 60%: miss) | P6 |
 | Top outline | about 2:1, long edges N/S | 568.1 x 278.6 um (2.04) | P3 |
 | Channels between partitions | <= 12 um | 11.66 um | P3 |
-| SLVT share per level | <= 28% | 0% at both levels | P3 |
+| SLVT share per level | <= 28% | rdc_chan 1.9% routed (P6); rdc_top 0% placed (P3) | P6 |
 | Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
 | Synthesized logic cells | at most 1.5 x planned (72,000 and 45,000) | 45,426 and about 40,900 | P3 |
-| Static IR drop | 0.8% partition, 1.7% top | not measured | |
-| DRC, LVS, antennas | clean | not run (no GDS) | |
+| Static IR drop | 0.8% partition, 1.7% top | 0.70% rdc_chan (VSS; VDD 0.66%); top not measured | P6 |
+| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules); top not run | P6 |
 | Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done | |
 
 ## Layout of the repository
