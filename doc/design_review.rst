@@ -76,7 +76,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - high
      - Sets are read into registers a cycle ahead with forwarding. Clock gates are per set and enabled from those registers. Entries use D-side enables. 32 entries if still short.
      - Placed timing of ``rdc_chan`` at SS with scan flops, clock gates, OCV and uncertainty (run P2)
-     - -3.9 ps after placement, 0% SLVT; routed timing to run
+     - -3.9 ps after placement, 0% SLVT; routed and signed off at -7.25 ps (one endpoint, lookup head address to the match view count) with 1.9% SLVT (run P6): open
    * - R10
      - Two channels at full rate whose due beats both go to port 0. With one read slot fixed at write + 3 the slot is lost. With uniformly random ports only about 2.7 of 4 ports are used, about 70 GB/s.
      - high
