@@ -93,8 +93,11 @@ extraction and the files ``eco.odb``, ``eco.def``, ``eco.v`` and
 
 Its detailed route did not converge: the first pass reported 0 violations up
 to 20%, then 881,358 at 30% and 1,439,899 at 60%, and the run was stopped
-after 18 minutes. The router appears to have taken every net as new while
-the old wires stood, but that was not confirmed. The stage stays in the
+after 18 minutes. A trial copy of the stage in a scratch folder, with the
+tie split left out (27 ports buffered, 19 cells swapped, 570 wires removed),
+diverged the same way (886,787 violations at 30%), so the tie cells are not
+the cause. The router may take every net as new while the old wires stand;
+that was not confirmed. The stage stays in the
 repository as a target of its own, outside the chain to the GDS, the views
 and sign-off, so the tie, port and setup misses stay open.
 
