@@ -25,7 +25,10 @@ checks passed and two open (run P6): setup misses by 7.25 ps at one endpoint,
 and one tie cell drives 505 buffers (slew 3.75 ns) while 12 input ports meet
 logic with no buffer. A scripted ECO stage that mends all three exists
 (`make chan-eco`), but its detailed route diverged and it is not in the chain
-to the GDS. TOP_STATUS Revision B exists as an RTL patch with its own bench;
+to the GDS. The top `rdc_top` has its clock tree against the routed
+partition views (run P7), at -1.7 ps setup and -93.5 ps hold at the fast
+corner with placement parasitics; it has not been routed, so it has no GDS
+and no sign-off run. Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
 
@@ -42,7 +45,8 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS -7.25 ps at sign-off, one endpoint (open) | P6 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS +2.4 ps after placement | P4 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -1.7 ps after the clock tree (flow, placement parasitics) | P7 |
+| Hold, rdc_top | >= 0 | -93.5 ps at the fast corner after the clock tree (flow) | P7 |
 | Hold, every corner, rdc_chan | >= 0 | +3.19 ps at sign-off | P6 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Detailed-route violations, rdc_chan | 0 | 0 | P6 |
