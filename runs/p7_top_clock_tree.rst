@@ -3,9 +3,9 @@ P7: rdc_top clock tree against the routed partition
 =====================================================
 
 Run P7 is ``make top-detail_route NUM_THREADS=8`` with the partition views of
-run P6 (routed partition, one corner a session). It reached the global-route
-stage before the session ended; this record covers the clock-tree stage and
-the trials before it. No top database past the tree was judged.
+run P6 (routed partition, one corner a session). This record covers the
+trials before it, the clock-tree stage and the start of global routing. No
+top database past the tree was judged.
 
 Trials T5 and T6
 ================
@@ -67,5 +67,15 @@ Diagnosis
   tolerance of the register mean, and judge the partition join at both
   corners.
 
-Not done: global and detailed route, GDS, the top's sign-off run, the
+Global route
+============
+
+The first global route of the top ran out of room: after the resource
+table (M2 derated by 52%, M3 to M7 by 26 to 33%; ``scan_en`` with 8,541
+terminals) it went into the router's extra iterations to remove overflow,
+and 50 minutes later it was at iteration 13 of 50, about 2 minutes each,
+when this record was written. Where the overflow lies was not read: the
+congestion map needs the stage's guides, which it had not written.
+
+Not done: the end of global route, detailed route, GDS, the top's sign-off run, the
 congestion map of the staging channels (R11), flat timing.
