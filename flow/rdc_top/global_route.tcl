@@ -24,4 +24,55 @@ proc set_routing_layers {args} {
   set_global_routing_layer_adjustment $above 1.0
   puts "global route layers: signals $bottom-$above, $above at no capacity"
 }
+
+# ------------------------------------------------------------
+# Scan enable buffered ahead of the first route
+# ------------------------------------------------------------
+# The functional constraints hold scan_en at 0, so no stage before this one
+# buffers it, and the first route met it as one net of 8,540 pins across
+# the die (GRT-0281 in run P8), whose tree took a share of the overflow
+# passes. The test ports are freed and the design repaired on placement
+# parasitics before the first route; the shared script's repair after it
+# then has little left to do.
+set ::top_route_prepared 0
+rename global_route flow_global_route
+proc global_route {args} {
+  if {!$::top_route_prepared} {
+    set ::top_route_prepared 1
+    unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    puts "scan enable net after repair: [llength [get_pins -quiet -of_objects [get_nets scan_en]]] pins"
+    # Layer adjustments of this level (ROUTE_ADJUSTMENTS: layer value ...)
+    foreach {layer value} $::env(ROUTE_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $value
+      puts "global route adjustment: $layer $value"
+    }
+  }
+  set index [lsearch -exact $args -congestion_iterations]
+  if {$index >= 0} {
+    lset args [expr {$index + 1}] $::env(ROUTE_ITERATIONS)
+  }
+  # Overflow left after the passes is reported, and the detailed router
+  # is left to clear it, rather than the stage stopping here.
+  if {[lsearch -exact $args -start_incremental] < 0} {
+    lappend args -allow_congestion
+  }
+  flow_global_route {*}$args
+}
+
+# ------------------------------------------------------------
+# Timing repair left to the ECO on extracted parasitics
+# ------------------------------------------------------------
+# Setup repair after the top's tree took 2 h 10 min in run P8; with
+# ROUTE_REPAIR_TIMING = 0 this stage repairs slew, capacitance and fanout
+# only, and timing is repaired on the routed layout's parasitics.
+if {!$::env(ROUTE_REPAIR_TIMING)} {
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    puts "repair_timing $args: left to the ECO (ROUTE_REPAIR_TIMING = 0)"
+  }
+}
+
 source [file dirname [info script]]/../global_route.tcl
