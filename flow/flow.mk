@@ -61,6 +61,7 @@ rdc_top.place         := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top
 rdc_top.cts           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MARGIN=10 HOLD_MARGIN=10 \
                          CLOCK_PORTS="clk apb_pclk" MAX_DISPLACEMENT="600 300" \
                          $(rdc_top.block_libs)
+rdc_top.cts_script    := $(FLOW_DIR)/rdc_top/cts.tcl
 rdc_top.global_route  := $(rdc_top.cts) ROUTE_ITERATIONS=30 ROUTE_REPAIR_TIMING=0 \
                          ROUTE_ADJUSTMENTS="M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15"
 rdc_top.global_route_script := $(FLOW_DIR)/rdc_top/global_route.tcl
@@ -160,9 +161,9 @@ $(call stage,$(1),check,$(BUILD_DIR)/$(1)/check.txt,\
 
 $(call stage,$(1),cts,$(BUILD_DIR)/$(1)/cts.odb,\
   $(BUILD_DIR)/$(1)/placed.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/balance.tcl \
-  constraints/$(1).func.sdc $(3),\
+  constraints/$(1).func.sdc $(3) $($(1).cts_script),\
   IN=$(BUILD_DIR)/$(1)/placed.odb OUT=$(BUILD_DIR)/$(1)/cts.odb $($(1).cts),\
-  $(TCL_STAGE) $(FLOW_DIR)/cts.tcl)
+  $(TCL_STAGE) $(or $($(1).cts_script),$(FLOW_DIR)/cts.tcl))
 
 $(call stage,$(1),global_route,$(BUILD_DIR)/$(1)/global_route.odb,\
   $(BUILD_DIR)/$(1)/cts.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/global_route.tcl \

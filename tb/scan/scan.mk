@@ -17,7 +17,7 @@ scan: scan-rdc_chan scan-rdc_top
 CHAN_NETLIST ?= $(if $(CHAN_RUN),$(CHAN_RUN)/layout/final.v,$(BUILD_DIR)/rdc_chan/eco.v)
 TOP_NETLIST  ?= $(if $(TOP_RUN),$(TOP_RUN)/layout/final.v,$(BUILD_DIR)/rdc_top/final.v)
 CHAN_CHAINS  ?= $(BUILD_DIR)/rdc_chan/scan.odb.chains
-TOP_CHAINS   ?= $(BUILD_DIR)/rdc_top/scan.odb.chains
+TOP_CHAINS   ?= $(BUILD_DIR)/rdc_top/cts.odb.chains
 
 scan_netlists.rdc_chan := $(CHAN_NETLIST)
 scan_netlists.rdc_top  := $(CHAN_NETLIST) $(TOP_NETLIST)

@@ -1,0 +1,331 @@
+# ============================================================
+# cts.tcl : the top's clock tree, evened again after the joins, and
+#           its scan chains ordered by clock arrival
+# ============================================================
+# The shared stage builds the tree, evens register arrivals and then joins
+# the staging SRAMs and the partitions' clock pins. On run P8's tree those
+# joins loaded the nets above nine register leaves, which ended 120 ps
+# after the mean (clknet_leaf_24 to 32 of clk_regs, 933 ps against 812),
+# and the chains, stitched by location before the tree existed, crossed
+# its branches: 619 shift links captured more than 30 ps after they
+# launched (timing/chain_skew.tcl), the cause of most of the 20,463 hold
+# buffers. Here, just before the tree's database is written, the arrivals
+# are evened once more and each chain's top flops are put in order of
+# falling clock arrival, so that a link's capturing flop is clocked no
+# later than its launching flop by more than one band (CHAIN_BAND_PS).
+# Only the last top flop of a chain feeds a partition whose flops are
+# clocked at the mean: that link alone per chain is left to hold repair.
+
+set ::chain_band_ps [expr {[info exists ::env(CHAIN_BAND_PS)] ? $::env(CHAIN_BAND_PS) : 10.0}]
+
+# ------------------------------------------------------------
+# Chain tracing
+# ------------------------------------------------------------
+# From a net, the next element of a chain: a scan flop's SI, a partition's
+# scan input, or a scan output port, searched through buffers only. The
+# result names the load on the starting net that leads to it.
+proc chain_next {net} {
+  set queue [list [list $net ""]]
+  set seen 0
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item here entry
+    if {[incr seen] > 500} {
+      error "chain trace: no chain element within 500 nets of [$net getName]"
+    }
+    foreach bterm [$here getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        return [list tail $bterm [expr {$entry eq "" ? $bterm : $entry}]]
+      }
+    }
+    foreach iterm [$here getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      set first [expr {$entry eq "" ? $iterm : $entry}]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+        return [list flop $inst $first]
+      }
+      if {[$master isBlock] && [string match scan_in* $pin]} {
+        return [list tail $iterm $first]
+      }
+      if {[string match BUF* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $first]
+          }
+        }
+      }
+    }
+  }
+  error "chain trace: [$net getName] leads to no chain element"
+}
+
+# A chain's top flops in their present order, the net that feeds the first
+# one, and the load that carries the last one's output on to the chain's
+# tail.
+proc chain_trace {block index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set net [$bterm getNet]
+  set flops {}
+  set head ""
+  while {1} {
+    lassign [chain_next $net] kind object entry
+    if {$kind eq "tail"} {
+      return [list $flops $head $entry]
+    }
+    if {$head eq ""} {
+      set head [[$object findITerm SI] getNet]
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+    if {[llength $flops] > 20000} {
+      error "chain trace: chain $index does not end"
+    }
+  }
+}
+
+# A buffer left driving nothing, and the buffers above it that then drive
+# nothing either, are removed.
+proc remove_idle_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set upstream [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return [expr {1 + [remove_idle_buffers $upstream]}]
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Greedy nearest-neighbour order of items {key x y ...} from a point
+proc nearest_order {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    lassign $item key x y
+  }
+  return $order
+}
+
+# ------------------------------------------------------------
+# Chains in order of falling clock arrival
+# ------------------------------------------------------------
+proc order_chains_by_arrival {block listing} {
+  set file [open $listing w]
+  set removed 0
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set traced [chain_trace $block $index]
+    if {![llength $traced]} {
+      error "chain $index: scan_in\[$index\] drives nothing"
+    }
+    lassign $traced flops head tail
+    if {![llength $flops]} {
+      puts $file "chain $index none 0 flops"
+      continue
+    }
+    set domain [clock_root [[lindex $flops 0] findITerm CLK]]
+
+    # Flops grouped by the clock net at their pin, each group at its mean
+    set groups [dict create]
+    foreach inst $flops {
+      set clock [$inst findITerm CLK]
+      dict lappend groups [[$clock getNet] getName] [list $inst {*}[location_of $inst] [pin_arrival $clock]]
+    }
+    set summaries {}
+    set latest ""
+    dict for {name members} $groups {
+      set sum 0.0
+      set sx 0.0
+      set sy 0.0
+      foreach member $members {
+        lassign $member inst x y arrival
+        set sum [expr {$sum + $arrival}]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set count [llength $members]
+      set mean [expr {$sum / $count}]
+      lappend summaries [list $name [expr {$sx / $count}] [expr {$sy / $count}] $mean]
+      if {$latest eq "" || $mean > $latest} {
+        set latest $mean
+      }
+    }
+
+    # Bands of CHAIN_BAND_PS from the latest group down; in a band, groups
+    # and then flops in nearest-neighbour order
+    set bands [dict create]
+    foreach summary $summaries {
+      set band [expr {int(($latest - [lindex $summary 3]) / $::chain_band_ps)}]
+      dict lappend bands $band $summary
+    }
+    set head_driver [$head getFirstOutput]
+    if {$head_driver ne "NULL"} {
+      lassign [location_of [$head_driver getInst]] x y
+    } else {
+      lassign [location_of [lindex $flops 0]] x y
+    }
+    set order {}
+    foreach band [lsort -integer [dict keys $bands]] {
+      foreach summary [nearest_order [dict get $bands $band] $x $y] {
+        set members {}
+        foreach member [dict get $groups [lindex $summary 0]] {
+          lassign $member inst mx my
+          lappend members [list $inst $mx $my]
+        }
+        foreach member [nearest_order $members $x $y] {
+          lassign $member inst x y
+          lappend order $inst
+        }
+      }
+    }
+    if {[llength $order] != [llength $flops]} {
+      error "chain $index: [llength $order] flops ordered of [llength $flops]"
+    }
+
+    # Links rewired; buffers of the old links that drive nothing go
+    set previous $head
+    set old_nets {}
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set old [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    lappend old_nets $old
+    foreach net $old_nets {
+      incr removed [remove_idle_buffers $net]
+    }
+
+    set late 0
+    set prior ""
+    foreach inst $order {
+      set arrival [pin_arrival [$inst findITerm CLK]]
+      if {$prior ne "" && $arrival - $prior > $::chain_band_ps} {
+        incr late
+      }
+      set prior $arrival
+    }
+    set names {}
+    foreach inst $order {
+      lappend names [$inst getName]
+    }
+    puts $file "chain $index $domain [llength $order] flops [join $names]"
+    puts [format "chain %d (%s): %d flops in %d clock groups, %d bands; links capturing over %.0f ps late: %d" \
+      $index $domain [llength $order] [dict size $groups] [dict size $bands] $::chain_band_ps $late]
+  }
+  close $file
+  puts "chain link buffers removed: $removed"
+}
+
+# ------------------------------------------------------------
+# Hook: before the tree's database is written
+# ------------------------------------------------------------
+# The shared balancing moves a late entry up to the net nearest its aim,
+# and that net may be the output of a delay buffer that an early entry
+# got: on run P8's tree one BUFx2 so came to drive 13 leaves and tree
+# buffers, 212 ps from its input to theirs. A delay buffer keeps one load;
+# the others go to the net above it.
+proc unload_delay_buffers {block} {
+  set moved 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match *clock_delay* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm [lrange $loads 1 end] {
+        $iterm disconnect
+        $iterm connect [$input getNet]
+        incr moved
+        set again 1
+      }
+    }
+  }
+  puts "loads moved off shared delay buffers: $moved"
+}
+
+proc top_tree_finish {} {
+  set block [ord::get_db_block]
+  unload_delay_buffers $block
+  estimate_parasitics -placement
+  balance_clock_tree $block 20 BUFx2_ASAP7_75t_L 3
+  unload_delay_buffers $block
+  set names {}
+  foreach net [$block getNets] {
+    if {[string match *clock_delay* [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  set idle 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr idle [remove_idle_buffers $net]
+    }
+  }
+  puts "delay buffers left driving nothing and removed: $idle"
+  estimate_parasitics -placement
+  order_chains_by_arrival $block $::env(OUT).chains
+  estimate_parasitics -placement
+  report_clock_skew
+}
+
+rename write_db flow_write_db
+proc write_db {path} {
+  if {[string match *_tree.odb $path]} {
+    top_tree_finish
+  }
+  flow_write_db $path
+}
+
+source [file dirname [info script]]/../cts.tcl
