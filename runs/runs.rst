@@ -28,6 +28,8 @@ P7     rdc_top, clock tree          CTS         -1.7      -2.5       -93.5   n/a
 P8     rdc_chan, ECO round 1        sign-off    +10.7     0.0        +8.2    n/a       0      8,604
 P8     rdc_chan, ECO round 2        sign-off    +19.5     0.0        +6.7    n/a       0      8,603
 P8     rdc_top, clock tree          CTS         -62.8     -767.9     -136.7  n/a       n/a    82,479
+P9     rdc_top, P8's tree routed    global rt   n/a       n/a        n/a     70        n/a    83,068
+P10    rdc_top, tree stage repairs  CTS         -94.2     -1,086.8   -68.6   n/a       n/a    82,653
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -35,4 +37,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p5_partition_routed.rst`` (P5 and the top's clock-tree trials T2 to T4),
 ``p6_partition_signoff.rst`` (P6: the partition's sign-off figures, not the flow's),
 ``p7_top_clock_tree.rst`` (P7 and the top's trials T5 and T6),
-``p8_eco_and_top_route.rst`` (P8: the partition ECO's sign-off figures, the top's route).
+``p8_eco_and_top_route.rst`` (P8: the partition ECO's sign-off figures, the top's route),
+``p9_top_first_route.rst`` (P9: the top's first detailed route; P10: the tree stage's repairs).

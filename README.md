@@ -26,18 +26,19 @@ chan-eco`, which repairs slew, ties, port buffers and timing and reroutes
 the whole block from its guides), its whole sign-off run says SIGNOFF PASS
 with 27 checks passed (run P8): setup +19.53 ps and hold +6.72 ps at the
 slow corner, every pin within the slew and capacitance limits, routing, DRC
-deck and LVS clean. The top `rdc_top` was placed again with its partition
-channels kept free, and its clock tree now joins the partitions and the
-staging SRAMs by estimated arrival (run P8);
-after the tree its setup stood at -62.8 ps and its hold at -136.7 ps, after
-20,463 hold buffers (mostly on scan shift paths), and it has not been routed, so it has no GDS and no sign-off run.
-The top's global route had overflowed because OpenROAD's global router
-blocks M7 over the partitions; the top's stage now gives the router M8 at
-no capacity (run P8), and its full global route was still removing overflow
-when this was written. The partition's views are now written from the signed-off
-ECO database (insertion 350.3 / 285.7 / 250.9 ps at slow / typical / fast,
-against P6's 349.8 / 285.3 / 250.5), while the top of run P8 was built
-against P6's views, so `make` rebuilds the top against the new ones. The own floorplan check still fails the partition's routed
+deck and LVS clean. The top `rdc_top` is not routed to the end yet. Run P9 carried run P8's
+top (built against P6's partition views) into routing: with the scan enable
+buffered before the first route and lighter layer adjustments, its global
+route overflowed 70 (from P8's trial 5,151), and its detailed route's first
+pass left 40,463 violations; that route was still running at landing, so the
+top has no GDS and no sign-off run. Run P10 rebuilt the top against the
+views of the partition's signed-off ECO database with the tree stage's
+repairs (delay buffers no longer shared, arrivals evened after the memory
+and partition joins, scan chains ordered by clock arrival: the shift links
+capturing over 30 ps late fell from 619 to 0); after its tree, setup stood
+at -94.2 ps and hold at -68.6 ps after 18,119 hold buffers, because the
+tree's branches, evened at the slow corner, differ by up to 160 ps at the
+fast one (run P10's record). The own floorplan check still fails the partition's routed
 utilization (61.0% against its 60% allowance). Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
@@ -55,10 +56,11 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -63.2 ps after the clock tree's setup repair (flow, placement parasitics) | P8 |
-| Hold, rdc_top | >= 0 | -136.7 ps after the clock tree's hold repair (20,463 buffers, stopped at its limit; flow) | P8 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -94.2 ps after the clock tree's setup repair (flow, placement parasitics) | P10 |
+| Hold, rdc_top | >= 0 | -68.6 ps after the clock tree's hold repair (18,119 buffers, stopped at its limit; flow) | P10 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
+| Global-route overflow, rdc_top | 0 | 70 (M6 69, M5 1), left to the detailed router | P9 |
 | Detailed-route violations, rdc_chan | 0 | 0 (ECO reroute) | P8 |
 | Pin slew, rdc_chan | <= 0.32 ns | 0.2956 ns worst (SS) | P8 |
 | Port buffers, rdc_chan | every port | every port buffered | P8 |
