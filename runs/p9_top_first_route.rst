@@ -145,6 +145,28 @@ but the functional paths between such branches remain. A shorter tree with
 branches of one make-up (the plan's trunk), and evening at both corners,
 are the next steps.
 
+Trial T7: clock gates cloned by location
+========================================
+
+A scratch session on P10's placed database (not part of the flow; the
+script was not committed) split each of the top's 44 clock gates that drive
+more than 24 registers into clones of at most 24 registers each, by
+recursive bisection of their locations, each clone at its group's centre
+(276 clones), and built the tree with the stage's settings, without any
+evening. Register clock arrivals, each corner loaded alone, against P10's
+tree after its evening::
+
+                 slow p1 / mean / p99 (ps)   fast p1 / mean / p99 (ps)   fast/slow p1..p99
+    T7 (raw)     574 / 685 / 756             355 / 419 / 484             0.593..0.647
+    P10          725 / 816 / 862             453 / 501 / 545             0.600..0.649
+
+Cloning cut the mean insertion by 131 ps at the slow corner but left the
+spread of the fast-to-slow ratio as it was: the tree builder still puts the
+gates on a tree of their own (448 sinks, 482 um of wire to a sink on
+average) and matches the ungated registers to it with a chain of delay
+buffers, so wire-heavy and cell-heavy branches remain. The trial does not
+decide the tree; it is listed for the next one.
+
 Open
 ====
 
