@@ -88,7 +88,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - medium
      - The channel is 30 um wide (about 1,925 tracks) and kept for pin escape. The engine and registers moved to the row along the south edge. The pair spans 96.5 um.
      - Top global route with no overflow, with its congestion map in ``runs/``
-     - open: the staging channels are kept free of cells (P3 on) and the channels between partitions too (P8). A one-pass trial global route of P8's placement overflowed 5,151: 999 over partition 2, 810 in the 4.3 um gap between the partitions and the staging SRAMs, 90 in the staging channels, the rest in the south strip around pair 2 (run P8's record); run P9's global route of the same tree, with the scan enable buffered before the first route and adjustments of 0.15 on M3 to M7, overflowed 70 (M6 69, M5 1) and went to the detailed router, whose first pass left 40,463 violations (run P9's record)
+     - passes at global route: run P10's global route (the top rebuilt against the signed-off partition views) ended with no overflow on any layer, its congestion map is ``runs/img/rdc_top_congestion.png``; the staging channels and the channels between partitions are kept free of cells (P3, P8). Run P9's route of P8's tree overflowed 70 and its detailed route's first pass left 40,463 violations. No detailed route of the top has finished yet
    * - S1
      - Evenly spread traffic whose channels return beats in step over ports 0, 1, 2 and 3. Each cycle's beats want one port, and a beat that loses can be read again only at an edge of its SRAM's parity, so the return rate can halve.
      - medium

@@ -145,6 +145,26 @@ but the functional paths between such branches remain. A shorter tree with
 branches of one make-up (the plan's trunk), and evening at both corners,
 are the next steps.
 
+Global route of P10
+===================
+
+The same global-route stage as P9's on P10's tree: the scan enable's
+repair before the first route inserted 637 buffers in 81 nets, and the
+first route ended with no overflow on any layer in 20 min 20 s::
+
+    Final congestion report: Total overflow 0 (M2 to M7)
+    repair_design after it: 1,206 buffers in 796 nets
+    Design area 83121 um^2 54% utilization.
+
+The congestion map (``make top-congestion``, guides over 5.4 um tiles;
+``img/rdc_top_congestion.png``) shows the channel between partitions 1
+and 2 and the logic clusters of the south strip as the busiest places
+(worst tile at 1.14 of the script's own capacity estimate, 23 tiles over
+1.0); the router's own count is 0. The detailed route of P10 was started
+by make and stopped by hand within minutes, since P9's detailed route held
+26 GB of the machine's 47 and two would not fit; P10's global-route
+database waits for it. The placement picture in the README is P10's.
+
 Trial T7: clock gates cloned by location
 ========================================
 

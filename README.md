@@ -13,7 +13,7 @@ functional ECO on revision A's routed partition.
 
 ![rdc_top after placement](runs/img/rdc_top_placed.png)
 
-The picture shows `rdc_top` after placement in run P8: the four partitions in
+The picture shows `rdc_top` after placement in run P10: the four partitions in
 one row with their channels free of cells, the staging SRAM pairs in the
 south strip with their pin-escape channels free, and the client registers in
 the north strip.
@@ -38,7 +38,8 @@ and partition joins, scan chains ordered by clock arrival: the shift links
 capturing over 30 ps late fell from 619 to 0); after its tree, setup stood
 at -94.2 ps and hold at -68.6 ps after 18,119 hold buffers, because the
 tree's branches, evened at the slow corner, differ by up to 160 ps at the
-fast one (run P10's record). The own floorplan check still fails the partition's routed
+fast one (run P10's record). P10's global route ended with no overflow;
+its detailed route waits for the machine that P9's route occupied. The own floorplan check still fails the partition's routed
 utilization (61.0% against its 60% allowance). Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
@@ -60,7 +61,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Hold, rdc_top | >= 0 | -68.6 ps after the clock tree's hold repair (18,119 buffers, stopped at its limit; flow) | P10 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
-| Global-route overflow, rdc_top | 0 | 70 (M6 69, M5 1), left to the detailed router | P9 |
+| Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
 | Detailed-route violations, rdc_chan | 0 | 0 (ECO reroute) | P8 |
 | Pin slew, rdc_chan | <= 0.32 ns | 0.2956 ns worst (SS) | P8 |
 | Port buffers, rdc_chan | every port | every port buffered | P8 |
