@@ -192,9 +192,15 @@ Open
 
 - The worst setup path joins three units with about 870 ps of logic and
   wire: a crossbar holder register, the return engine's entry selection in
-  ``u_return0`` and the partition's ``ret_read_entry`` input, which the
-  partition view asks for 121.8 ps before its pin's clock plus the
-  cycle. Setup repair spends hours on it at the top.
+  ``u_return0`` and the partition's ``ret_read_entry`` input. In the RTL,
+  ``rdc_return`` drives ``ret_read_entry`` combinationally
+  (``choose_staged ? pick : beat_entry``) and ``rdc_retire`` registers it
+  on arrival (``read_entry``), so the whole selection sits in one cycle
+  at the top. Setup repair spends hours on it. A register stage in the
+  return engine, with the partition's read a cycle later, would fit the
+  return latency (7 cycles measured against 8 allowed, run B1), but it is
+  an RTL change after the freeze and needs its own report line and the
+  benches again.
 - The partition clock pins' delay chains are fed by long wires from the
   root (61 ps and 54 ps on the first and last buffer of ``u_chan0``'s
   chain).
