@@ -50,7 +50,22 @@ detailed route stage reads the constraints again with the ports held.
 Detailed route (P9)
 ===================
 
-To be filled from the run.
+``flow/detail_route.tcl`` on 8 threads, up to 64 passes. Violations after
+each pass, as the router reported them (the stage writes its violation
+report only at its end)::
+
+    pass 0: 40,463 (58 min; M2 eolKeepOut 11,106, M2 shorts 2,305, M3 metal spacing 2,647)
+    pass 1: 11,405 (1 h 24 min)
+    pass 2:  9,992 (54 min; M2 eolKeepOut 3,282, M3 metal spacing 1,146, M2 shorts 578)
+    pass 3: running at landing (9,434 at a fifth of the pass)
+
+The partition's route (run P5) went from 22,576 to 4,705, 4,107, 150, 1
+and 0 in six passes. The top's violations fall more slowly, most of them on
+M2 and M3 where its logic clusters sit; the route was still running at
+landing, so P9 has no GDS. The lighter adjustments (0.15 on M3 to M7)
+removed the global route's overflow but may have left the detailed router
+more local crowding than the partition's 0.25: P10's next global route
+should be judged at both settings before its detailed route.
 
 Tree stage repairs (P10)
 ========================
