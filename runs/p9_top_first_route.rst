@@ -51,21 +51,29 @@ Detailed route (P9)
 ===================
 
 ``flow/detail_route.tcl`` on 8 threads, up to 64 passes. Violations after
-each pass, as the router reported them (the stage writes its violation
-report only at its end)::
+each pass, as the router reported them::
 
     pass 0: 40,463 (58 min; M2 eolKeepOut 11,106, M2 shorts 2,305, M3 metal spacing 2,647)
     pass 1: 11,405 (1 h 24 min)
     pass 2:  9,992 (54 min; M2 eolKeepOut 3,282, M3 metal spacing 1,146, M2 shorts 578)
-    pass 3: running at landing (9,434 at a fifth of the pass)
+    pass 3:    964 (35 min)
+    pass 4:    258 (14 min)
+    pass 5:    112 (4 min)
+    pass 6:     90 (4 min)
+    pass 7:      4 (20 min)
+    pass 8:      4 (2 min)
+    pass 9:      0 (7 min)
 
-The partition's route (run P5) went from 22,576 to 4,705, 4,107, 150, 1
-and 0 in six passes. The top's violations fall more slowly, most of them on
-M2 and M3 where its logic clusters sit; the route was still running at
-landing, so P9 has no GDS. The lighter adjustments (0.15 on M3 to M7)
-removed the global route's overflow but may have left the detailed router
-more local crowding than the partition's 0.25: P10's next global route
-should be judged at both settings before its detailed route.
+The route ended with no violations after 4 h 48 min (peak 28.4 GB), and
+the stage wrote the routed, filled database (``final.odb``), its netlist
+and its parasitics. The partition's route (run P5) took six passes, from
+22,576. The top's first three passes fell slowly, most violations on M2
+and M3 where its logic clusters sit: the lighter adjustments (0.15 on M3 to
+M7) removed the global route's overflow but left the detailed router more
+local crowding than the partition's 0.25, at a cost of about three hours.
+P10's global route should be judged at both settings before its detailed
+route. P9's GDS, final check and sign-off run were started after the route
+and had not ended at landing.
 
 Tree stage repairs (P10)
 ========================

@@ -29,6 +29,7 @@ P8     rdc_chan, ECO round 1        sign-off    +10.7     0.0        +8.2    n/a
 P8     rdc_chan, ECO round 2        sign-off    +19.5     0.0        +6.7    n/a       0      8,603
 P8     rdc_top, clock tree          CTS         -62.8     -767.9     -136.7  n/a       n/a    82,479
 P9     rdc_top, P8's tree routed    global rt   n/a       n/a        n/a     70        n/a    83,068
+P9     rdc_top, P8's tree routed    detail rt   n/a       n/a        n/a     n/a       0      n/a
 P10    rdc_top, tree stage repairs  CTS         -94.2     -1,086.8   -68.6   n/a       n/a    82,653
 P10    rdc_top, tree stage repairs  global rt   n/a       n/a        n/a     0         n/a    83,121
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
