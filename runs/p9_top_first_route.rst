@@ -75,6 +75,29 @@ P10's global route should be judged at both settings before its detailed
 route. P9's GDS, final check and sign-off run were started after the route
 and had not ended at landing.
 
+Sign-off run of P9 (partial)
+============================
+
+``make top-gds top-final_check CHAN_VIEW_SOURCE=final`` wrote the GDS in
+two minutes; the own final check passed every item (utilization 53.7%,
+SLVT 2.3% of 75,341 cells, channels 11.66 um, 9 chains of 1,035 x 8 and 83
+flops with none off a chain). ``signoff run signoff/rdc_top.toml -j 12`` in
+the second checkout then started; the items that had ended when it was last
+read, before landing (the rest, with grid, routing, IR, DRC, LVS, slack,
+clocks and electrical, was still running)::
+
+    PASS  lock, size, coverage, design, bench, mutants
+    FAIL  gatesim 24/25, placement 4/5, antenna 0/1: only their pending rows, with nothing under them
+    OPEN  structure: apb_paddr[0] and [1] unread and not listed under [[allow]]
+    OPEN  equiv, rtl: 32 of 3,216 macro inputs differ from the synthesised netlist and the RTL
+          (u_chan3/scan_in[*] and others: the chains are stitched at layout)
+    OPEN  crossings: 1,323 crossings with no [[crossing]] entry (first: the reset
+          synchronizers' first stages and the APB acknowledge synchronizer)
+
+These are P9's figures, on a top built against P6's partition views; the
+configuration items (scan inputs of the partitions under ``[[inserted]]``,
+the unread address bits, the crossing entries) carry over to P10.
+
 Tree stage repairs (P10)
 ========================
 
