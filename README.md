@@ -30,8 +30,9 @@ deck and LVS clean. The top `rdc_top` is not routed to the end yet. Run P9 carri
 top (built against P6's partition views) into routing: with the scan enable
 buffered before the first route and lighter layer adjustments, its global
 route overflowed 70 (from P8's trial 5,151), and its detailed route ended with no
-violations after nine passes (4 h 48 min); its GDS and sign-off run had not
-ended at landing, so the top has no GDS and no sign-off run yet. Run P10 rebuilt the top against the
+violations after nine passes (4 h 48 min) and its GDS was written, but
+its sign-off run had not ended at landing, so the top has no sign-off
+report yet. Run P10 rebuilt the top against the
 views of the partition's signed-off ECO database with the tree stage's
 repairs (delay buffers no longer shared, arrivals evened after the memory
 and partition joins, scan chains ordered by clock arrival: the shift links
