@@ -88,6 +88,20 @@ def bypass_flop(block):
     return False, "no flop driven directly by another flop's QN"
 
 
+# One of the top's scan-enable gates in front of a partition gets the test
+# mode on its enable input, so the chain no longer passes it in shift.
+def ungate_partition(block):
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if not inst.getName().startswith("scan_gate_"):
+            continue
+        enable = inst.findITerm("B")
+        target = block.findBTerm("test_mode").getNet()
+        enable.disconnect()
+        enable.connect(target)
+        return True, f"{inst.getName()}/B moved to {target.getName()}"
+    return False, "no scan-enable gate in front of a partition"
+
+
 # ------------------------------------------------------------
 # Cases: level, name, damage, item that must fail
 # ------------------------------------------------------------
@@ -101,6 +115,7 @@ CASES = [
     ("rdc_top",  "unplaced", unplace_cell,  "every instance placed"),
     ("rdc_chan", "scan",     bypass_flop,   "scan chains"),
     ("rdc_top",  "scan",     bypass_flop,   "scan chains"),
+    ("rdc_top",  "scan_gate", ungate_partition, "scan chains"),
 ]
 
 

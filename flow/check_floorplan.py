@@ -261,7 +261,8 @@ else:
 # Scan chains
 # ------------------------------------------------------------
 # A chain is followed from scan_in[k] through each flop's SI and QN, and
-# through buffers, inverters and partition scan ports, to scan_out[k].
+# through buffers, inverters, the scan-enable gates in front of partitions
+# and partition scan ports, to scan_out[k].
 flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
 
 
@@ -288,7 +289,34 @@ def next_stop(net, index):
             if term.isInputSignal() and len(inputs) == 1 and not inst.getMaster().isBlock() \
                     and inst.getName() not in flops and inst.getFirstOutput() is not None:
                 frontier.append(inst.getFirstOutput().getNet())
+            # the top's gate in front of a partition's scan input
+            if term.isInputSignal() and scan_gate(inst, term):
+                frontier.append(inst.getFirstOutput().getNet())
     return None, None
+
+
+# True for an AND gate whose other input is the scan enable or a buffered
+# copy of it
+def scan_gate(inst, term):
+    if not inst.getMaster().getName().startswith("AND2") or inst.getFirstOutput() is None:
+        return False
+    others = [other for other in inst.getITerms() if other.isInputSignal() and other != term]
+    if len(others) != 1:
+        return False
+    net = others[0].getNet()
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return True
+        driver = net.getFirstOutput()
+        if driver is None:
+            return False
+        inputs = [other for other in driver.getInst().getITerms() if other.isInputSignal()]
+        if not driver.getInst().getMaster().getName().startswith("BUF") or len(inputs) != 1:
+            return False
+        net = inputs[0].getNet()
+    return False
 
 
 def follow(index):

@@ -102,6 +102,35 @@ def connect_input(iterm, net):
     iterm.connect(net)
 
 
+# The RTL ties each partition's scan inputs low. An AND gate with the scan
+# enable, placed at the partition's pin, passes the chain only in shift, so
+# that in functional mode the partition's inputs are those of the RTL (the
+# sign-off equivalence compares a hardened block's inputs) and no functional
+# register's toggling reaches the partition's chains.
+SCAN_GATE = "AND2x2_ASAP7_75t_R"
+
+
+def gated(net, partition, index):
+    enable = block.findBTerm("scan_en").getNet()
+    if enable is None:
+        sys.exit("error: the scan enable port has no net")
+    master = block.getDb().findMaster(SCAN_GATE)
+    if master is None:
+        sys.exit(f"error: no cell {SCAN_GATE}")
+    name = f"scan_gate_{partition.getName()}_{index}"
+    gate = odb.dbInst_create(block, master, name)
+    found, x, y = partition.findITerm(f"scan_in[{index}]").getAvgXY()
+    if not found:
+        sys.exit(f"error: no shape for {partition.getName()}/scan_in[{index}]")
+    gate.setLocation(x, y)
+    gate.setPlacementStatus("PLACED")
+    gate.findITerm("A").connect(net)
+    gate.findITerm("B").connect(enable)
+    output = odb.dbNet_create(block, f"{name}_net")
+    gate.findITerm("Y").connect(output)
+    return output
+
+
 eastward = os.environ.get("SCAN_DIRECTION", "east") == "east"
 
 # Partitions are passed in row order, starting from the end of the row that
@@ -130,7 +159,7 @@ for entry in stage.env("SCAN_CHAINS").split():
         # Each partition's chain of the same index follows the top's own flops
         if domain == "clk":
             for partition in partitions:
-                connect_input(partition.findITerm(f"scan_in[{index}]"), net)
+                connect_input(partition.findITerm(f"scan_in[{index}]"), gated(net, partition, index))
                 tail = partition.findITerm(f"scan_out[{index}]")
                 if tail.getNet() is None:
                     tail.connect(odb.dbNet_create(block, block.makeNewNetName()))

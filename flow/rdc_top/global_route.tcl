@@ -63,16 +63,32 @@ proc global_route {args} {
 }
 
 # ------------------------------------------------------------
-# Timing repair left to the ECO on extracted parasitics
+# Timing repair on global-route parasitics
 # ------------------------------------------------------------
-# Setup repair after the top's tree took 2 h 10 min in run P8; with
-# ROUTE_REPAIR_TIMING = 0 this stage repairs slew, capacitance and fanout
-# only, and timing is repaired on the routed layout's parasitics.
-if {!$::env(ROUTE_REPAIR_TIMING)} {
-  rename repair_timing flow_repair_timing
-  proc repair_timing {args} {
-    puts "repair_timing $args: left to the ECO (ROUTE_REPAIR_TIMING = 0)"
+# The shared script frees the test ports before its repairs. Setup is
+# repaired with them held at their functional values again: run P10's
+# global route, timed with them free, showed -2.8 ns from the scan enable
+# port through its buffer tree into an APB register, which no functional
+# path has and which shift mode times at 100 MHz. Hold is repaired with them free, so that the
+# shift paths into the scan inputs get their hold buffers too. With
+# ROUTE_REPAIR_TIMING = 0 the stage repairs slew, capacitance and fanout
+# only.
+rename repair_timing flow_repair_timing
+proc repair_timing {args} {
+  if {!$::env(ROUTE_REPAIR_TIMING)} {
+    puts "repair_timing $args: skipped (ROUTE_REPAIR_TIMING = 0)"
+    return
   }
+  if {[lsearch -exact $args -setup] < 0} {
+    flow_repair_timing {*}$args
+    return
+  }
+  set test_ports [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_ports
+  report_worst_slack -max -digits 1
+  flow_repair_timing {*}$args
+  report_worst_slack -max -digits 1
+  unset_case_analysis $test_ports
 }
 
 source [file dirname [info script]]/../global_route.tcl

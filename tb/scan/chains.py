@@ -8,6 +8,7 @@ import sys
 
 CHAINS = {"rdc_chan": 8, "rdc_top": 9}
 PARTITION = "rdc_chan"
+SCAN_ENABLE = "scan_en"
 
 
 # ------------------------------------------------------------
@@ -21,6 +22,7 @@ class Module:
         self.name = name
         self.cells = {}
         self.loads = {}
+        self.drivers = {}
         self.aliases = {}
 
 
@@ -84,6 +86,8 @@ def read_netlist(path, modules):
             module.cells[name] = (master, connections(pins))
             for pin, net in module.cells[name][1].items():
                 module.loads.setdefault(net, []).append((name, pin))
+                if pin == "Y":
+                    module.drivers[net] = name
     if not modules:
         sys.exit(f"error: no module in {path}")
 
@@ -107,7 +111,28 @@ def kind(master):
         return "scan"
     if master == PARTITION:
         return "partition"
+    if master.startswith("AND2"):
+        return "and"
     return "other"
+
+
+# True if a net is the scan enable port or a buffered copy of it
+def from_enable(module, net):
+    for _ in range(64):
+        if net == SCAN_ENABLE:
+            return True
+        driver = module.drivers.get(net)
+        if driver is None:
+            # an assign names the net as a copy of another
+            net = next((source for source, targets in module.aliases.items() if net in targets), None)
+            if net is None:
+                return False
+            continue
+        master, connections = module.cells[driver]
+        if kind(master) != "buffer":
+            return False
+        net = connections.get("A")
+    return False
 
 
 def next_stops(module, net, index):
@@ -130,6 +155,9 @@ def next_stops(module, net, index):
                 pending.append((connections.get("Y"), parity))
             elif role == "inverter" and pin == "A":
                 pending.append((connections.get("Y"), parity ^ 1))
+            elif role == "and" and pin == "A" and from_enable(module, connections.get("B")):
+                # the top's gate in front of a partition's scan input
+                pending.append((connections.get("Y"), parity))
             elif role == "scan" and pin == "SI":
                 stops.append(("scan", name, connections.get("QN"), parity))
             elif role == "partition" and pin == f"scan_in[{index}]":
