@@ -22,8 +22,9 @@ set ::chain_band_ps [expr {[info exists ::env(CHAIN_BAND_PS)] ? $::env(CHAIN_BAN
 # Chain tracing
 # ------------------------------------------------------------
 # From a net, the next element of a chain: a scan flop's SI, a partition's
-# scan input, or a scan output port, searched through buffers only. The
-# result names the load on the starting net that leads to it.
+# scan input or the scan stage's gate in front of it, or a scan output
+# port, searched through buffers only. The result names the load on the
+# starting net that leads to it.
 proc chain_next {net} {
   set queue [list [list $net ""]]
   set seen 0
@@ -50,6 +51,10 @@ proc chain_next {net} {
         return [list flop $inst $first]
       }
       if {[$master isBlock] && [string match scan_in* $pin]} {
+        return [list tail $iterm $first]
+      }
+      # the scan stage's gate in front of a partition's scan input
+      if {[string match scan_gate_* [$inst getName]] && $pin eq "A"} {
         return [list tail $iterm $first]
       }
       if {[string match BUF* [$master getName]]} {
