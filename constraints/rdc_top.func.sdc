@@ -19,6 +19,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Each partition's scan inputs are tied low in the RTL and, in the layout,
+# driven by an AND gate with the scan enable (the scan stage's gate in front
+# of each partition), so they are 0 whenever scan_en is. The timer does not
+# carry the enable's constant through the gate, and would otherwise leave
+# these 32 partition inputs as unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_chan*/scan_in[*]}]
+
 # ------------------------------------------------------------
 # On-chip variation
 # ------------------------------------------------------------

@@ -35,11 +35,20 @@ proc set_routing_layers {args} {
 # parasitics before the first route; the shared script's repair after it
 # then has little left to do.
 set ::top_route_prepared 0
+
+# The functional constraints hold the partitions' scan inputs at 0 with the
+# enable (each is behind an AND gate with it); they are freed and held with
+# the enable, so that hold repair sees the shift links into the partitions.
+proc partition_scan_inputs {} {
+  return [get_pins -quiet {u_chan*/scan_in[*]}]
+}
+
 rename global_route flow_global_route
 proc global_route {args} {
   if {!$::top_route_prepared} {
     set ::top_route_prepared 1
     unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis [partition_scan_inputs]
     estimate_parasitics -placement
     repair_design
     detailed_placement
@@ -83,12 +92,12 @@ proc repair_timing {args} {
     flow_repair_timing {*}$args
     return
   }
-  set test_ports [get_ports {scan_en test_mode}]
-  set_case_analysis 0 $test_ports
+  set test_pins [concat [get_ports {scan_en test_mode}] [partition_scan_inputs]]
+  set_case_analysis 0 $test_pins
   report_worst_slack -max -digits 1
   flow_repair_timing {*}$args
   report_worst_slack -max -digits 1
-  unset_case_analysis $test_ports
+  unset_case_analysis $test_pins
 }
 
 source [file dirname [info script]]/../global_route.tcl
