@@ -65,6 +65,7 @@ rdc_top.cts_script    := $(FLOW_DIR)/rdc_top/cts.tcl
 rdc_top.global_route  := $(rdc_top.cts) ROUTE_ITERATIONS=30 ROUTE_REPAIR_TIMING=1 \
                          ROUTE_ADJUSTMENTS="M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15"
 rdc_top.global_route_script := $(FLOW_DIR)/rdc_top/global_route.tcl
+rdc_top.global_route_sources := $(FLOW_DIR)/port_buffers.tcl
 rdc_top.detail_route  := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top.block_libs)
 rdc_top.eco           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=0 \
                          CLOCK_PORTS="clk apb_pclk" $(rdc_top.block_libs)
@@ -167,7 +168,7 @@ $(call stage,$(1),cts,$(BUILD_DIR)/$(1)/cts.odb,\
 
 $(call stage,$(1),global_route,$(BUILD_DIR)/$(1)/global_route.odb,\
   $(BUILD_DIR)/$(1)/cts.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/global_route.tcl \
-  constraints/$(1).func.sdc $(3) $($(1).global_route_script),\
+  constraints/$(1).func.sdc $(3) $($(1).global_route_script) $($(1).global_route_sources),\
   IN=$(BUILD_DIR)/$(1)/cts.odb OUT=$(BUILD_DIR)/$(1)/global_route.odb $($(1).global_route),\
   $(TCL_STAGE) $(or $($(1).global_route_script),$(FLOW_DIR)/global_route.tcl))
 

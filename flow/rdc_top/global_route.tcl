@@ -35,6 +35,7 @@ proc set_routing_layers {args} {
 # parasitics before the first route; the shared script's repair after it
 # then has little left to do.
 set ::top_route_prepared 0
+source [file dirname [info script]]/../port_buffers.tcl
 
 # The functional constraints hold the partitions' scan inputs at 0 with the
 # enable (each is behind an AND gate with it); they are freed and held with
@@ -49,6 +50,13 @@ proc global_route {args} {
     set ::top_route_prepared 1
     unset_case_analysis [get_ports -quiet {scan_en test_mode}]
     unset_case_analysis [partition_scan_inputs]
+    # Ports that meet logic get a buffer (run P9's sign-off found 33, such
+    # as apb_psel and apb_pwdata[29]), which the repairs below keep.
+    buffer_bare_ports [ord::get_db_block] BUFx4_ASAP7_75t_L $::env(CLOCK_PORTS)
+    set port_buffers [get_cells -quiet port_buffer*]
+    if {[llength $port_buffers]} {
+      set_dont_touch $port_buffers
+    }
     estimate_parasitics -placement
     repair_design
     detailed_placement
