@@ -32,6 +32,8 @@ P9     rdc_top, P8's tree routed    global rt   n/a       n/a        n/a     70 
 P9     rdc_top, P8's tree routed    detail rt   n/a       n/a        n/a     n/a       0      n/a
 P10    rdc_top, tree stage repairs  CTS         -94.2     -1,086.8   -68.6   n/a       n/a    82,653
 P10    rdc_top, tree stage repairs  global rt   n/a       n/a        n/a     0         n/a    83,121
+P9     rdc_top, P8's tree routed    sign-off    -388.6    -305,463   -295.6  n/a       0      n/a
+P10    rdc_top, tree stage repairs  detail rt   n/a       n/a        n/a     n/a       9,674  stopped
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -40,4 +42,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p6_partition_signoff.rst`` (P6: the partition's sign-off figures, not the flow's),
 ``p7_top_clock_tree.rst`` (P7 and the top's trials T5 and T6),
 ``p8_eco_and_top_route.rst`` (P8: the partition ECO's sign-off figures, the top's route),
-``p9_top_first_route.rst`` (P9: the top's first detailed route; P10: the tree stage's repairs).
+``p9_top_first_route.rst`` (P9: the top's first detailed route; P10: the tree stage's repairs),
+``p11_top_signoff_and_scan_gates.rst`` (P9's sign-off run and flat timing, the scan gates, P10's detailed route, P11).

@@ -26,21 +26,23 @@ chan-eco`, which repairs slew, ties, port buffers and timing and reroutes
 the whole block from its guides), its whole sign-off run says SIGNOFF PASS
 with 27 checks passed (run P8): setup +19.53 ps and hold +6.72 ps at the
 slow corner, every pin within the slew and capacitance limits, routing, DRC
-deck and LVS clean. The top `rdc_top` is not routed to the end yet. Run P9 carried run P8's
-top (built against P6's partition views) into routing: with the scan enable
-buffered before the first route and lighter layer adjustments, its global
-route overflowed 70 (from P8's trial 5,151), and its detailed route ended with no
-violations after nine passes (4 h 48 min) and its GDS was written, but
-its sign-off run had not ended at landing, so the top has no sign-off
-report yet. Run P10 rebuilt the top against the
-views of the partition's signed-off ECO database with the tree stage's
-repairs (delay buffers no longer shared, arrivals evened after the memory
-and partition joins, scan chains ordered by clock arrival: the shift links
-capturing over 30 ps late fell from 619 to 0); after its tree, setup stood
-at -94.2 ps and hold at -68.6 ps after 18,119 hold buffers, because the
-tree's branches, evened at the slow corner, differ by up to 160 ps at the
-fast one (run P10's record). P10's global route ended with no overflow;
-its detailed route waits for the machine that P9's route occupied. The own floorplan check still fails the partition's routed
+deck and LVS clean. The top `rdc_top` has its first whole sign-off report, on run P9 (run
+P8's tree routed against P6's partition views, with no timing repair after
+the tree): lock, design, bench, coverage, mutants, gate-level simulation,
+size, structure, clock-domain crossings, placement, macros, grid, routing,
+power, LVS, SDC, constraints and exceptions pass; setup misses by 388.6 ps
+and hold by 295.5 ps, the port registers' clock skew is 276 ps against
+62.5 ps, 1,007 pins exceed the slew limit, 33 ports meet logic unbuffered,
+equivalence and the RTL comparison find the 32 partition scan inputs
+driven by the chains, and the partition it was built against has no
+sign-off run of its own (run P11's record). The slew misses come from the
+crossbar's output nets, which the router takes around the partitions
+through the channels on low metal instead of over them on M7; this is the
+top's next routing problem. The scan stage now gates each partition scan
+input with the scan enable, the top's global route buffers bare ports and
+repairs timing again, and run P11 carries these through the clock tree;
+run P10's detailed route was stopped after two passes (36,069 and 9,674
+violations) to free the machine for it. The own floorplan check still fails the partition's routed
 utilization (61.0% against its 60% allowance). Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
@@ -58,11 +60,14 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -94.2 ps after the clock tree's setup repair (flow, placement parasitics) | P10 |
-| Hold, rdc_top | >= 0 | -68.6 ps after the clock tree's hold repair (18,119 buffers, stopped at its limit; flow) | P10 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -388.6 ps at sign-off and flat (no timing repair after the tree); -94.2 ps after P10's tree (flow, placement parasitics) | P9, P10 |
+| Hold, rdc_top | >= 0 | -295.5 ps at sign-off (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow) | P9, P10 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
+| Detailed-route violations, rdc_top | 0 | 0 (sign-off routing check passes) | P9 |
+| Pin slew, rdc_top | <= 0.32 ns | 1.745 ns worst, 1,007 pins over (crossbar outputs routed around the partitions) | P9 |
+| Clock skew at port registers, rdc_top | <= 62.5 ps | 276 ps (slow corner) | P9 |
 | Detailed-route violations, rdc_chan | 0 | 0 (ECO reroute) | P8 |
 | Pin slew, rdc_chan | <= 0.32 ns | 0.2956 ns worst (SS) | P8 |
 | Port buffers, rdc_chan | every port | every port buffered | P8 |
