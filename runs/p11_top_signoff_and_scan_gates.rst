@@ -111,9 +111,15 @@ committed): the global route alone gave 193 of 1,088; with the wire
 buffers removed and ``repair_design -max_wire_length 400`` before it
 (the resizer removed every buffer, 34,882, so this trial is not
 comparable in timing), 162 of 1,088, so the wire buffers in the channels
-are not the cause. A third trial lowers the channels' M3 and M5 capacity
-to a fifth (``set_global_routing_region_adjustment``); its result is
-below if it ended before landing.
+are not the cause. A third trial lowered the channels' M3 and M5 capacity to a
+fifth (``set_global_routing_region_adjustment`` 0.8 on the three
+channels): 433 of 1,088 then cross over a partition on M7, but the total
+wirelength grew from 1,733,322 to 1,852,986 um and the worst estimated
+slew stayed at 1.56 ns (``u_xbar/hold35983/A``), so the nets pushed out of
+the channels went further round instead of over. Neither setting is
+taken into the flow; the next step is to find why the router prefers a
+detour to a straight M7 column over the partition (its 2-D capacity
+there is M7's alone), or to give these nets a path it must take.
 
 Flat timing of run P9 (``make timing-flat`` with run P6's partition
 netlist and parasitics, the views P9 was built against)::
