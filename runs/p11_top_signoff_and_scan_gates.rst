@@ -121,6 +121,28 @@ taken into the flow; the next step is to find why the router prefers a
 detour to a straight M7 column over the partition (its 2-D capacity
 there is M7's alone), or to give these nets a path it must take.
 
+Third run (``--only drc,ir,bench,goals -j 4``, folder
+``signoff/rdc_top.c``)::
+
+    PASS  bench        16 of 16
+    OPEN  ir           drop/VDD 1.7004 % (at most 1.7), 11.9 mV at
+                       u_xbar/delaybuf_67_clk (309.5, 80.2 um)
+                       drop/VSS 20.986 % (at most 1.7), 147 mV at
+                       clkbuf_4_7__f_u_return3/record_clk (360.3, 111.2 um)
+
+The ground drop of 21% is local to a spot just south of partition 2,
+where the south strip's rails meet the partition's halo; it is not yet
+traced. DRC and goals had not ended at landing.
+
+Scan shift of run P9's final netlists (``make scan-rdc_top`` with run
+P6's partition netlist and the scan stage's chain lists; Verilator, zero
+delay)::
+
+    chain 0..2, 4..6: 3,595 flops, inverted, 261 bits checked, 0 errors
+    chain 3, 7:       3,599 flops, inverted, 257 bits checked, 0 errors
+    chain 8:             83 flops, inverted, 3,773 bits checked, 0 errors
+    SCAN PASS: 9 chains
+
 Flat timing of run P9 (``make timing-flat`` with run P6's partition
 netlist and parasitics, the views P9 was built against)::
 
