@@ -132,7 +132,15 @@ Third run (``--only drc,ir,bench,goals -j 4``, folder
 
 The ground drop of 21% is local to a spot just south of partition 2,
 where the south strip's rails meet the partition's halo; it is not yet
-traced. DRC and goals had not ended at landing.
+traced. DRC and goals had not ended at landing: 55 of the DRC's 320
+windows had ended, each with markers, all outside the partitions
+(counts over those windows: V5.M6.AUX.2 32,638, V4.M5.AUX.2 9,554,
+M4.S.5 9,508, V2.M3.AUX.2 4,807, V7.M8.AUX.2 4,389, V6.M7.AUX.2 3,528,
+LIG.S.4-5 2,675). V5.M6.AUX.2 is "V5 must exactly be the same width as M6
+along the direction perpendicular to the M6 length"; V7.M8 can only be
+the top's power vias, since M8 carries only power. The partition's own
+DRC (run P8) passed on its 36 windows with the same M5 and M6 straps, so
+the cause is in what the top adds; it is not yet traced.
 
 Scan shift of run P9's final netlists (``make scan-rdc_top`` with run
 P6's partition netlist and the scan stage's chain lists; Verilator, zero

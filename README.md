@@ -84,7 +84,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
 | Synthesized logic cells | at most 1.5 x planned (72,000 and 45,000) | 45,426 and about 40,900 | P3 |
 | Static IR drop | 0.8% partition, 1.7% top | 0.70% rdc_chan (VSS; VDD 0.66%) (P8); rdc_top VDD 1.70% (1.7004%, a miss), VSS 20.99% at one spot south of partition 2 (P9) | P8, P9 |
-| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean, DRC not ended at landing (P9) | P6, P9 |
+| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean; DRC fails (55 of 320 windows ended at landing, tens of thousands of via-width and M4 spacing markers outside the partitions, not yet traced) (P9) | P6, P9 |
 | Scan shift, final netlist | every chain | rdc_top: 9 chains pass (P9's netlists, zero delay) | P9 |
 | Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done | |
 
