@@ -235,6 +235,11 @@ by the check in ``flow/place.tcl`` (the 32 unconstrained partition scan
 inputs above), and three times by the memory guard while P9's sign-off
 and P10's route held the machine. It ran again from 15:48 (placement,
 then the tree stage from 15:53, which took 2 h 12 min in run P10); at
-landing its tree stage was still running. Its global route buffers bare
+18:42 its tree stage had ended (2 h 49 min, four threads beside other
+runs) with the same figures as run P10's tree: setup -94.2 ps (TNS
+-1,086.8 ps, u_chan0/ret_read_entry), hold -68.6 ps after 18,119 hold
+buffers (5,523 endpoints found, 5,521 in P10), so the scan gates and
+the held partition inputs left the tree and its repairs as they were.
+Its global route (with timing repair) was running at landing. Its global route buffers bare
 ports before the first route (273 ports on run P10's placement in a
 scratch session) and keeps those buffers from the repairs.
