@@ -204,3 +204,73 @@ with the test ports at their functional values then -117.9 ps over 1,012
 endpoints (run P11 at the same point: -371.2 ps over 1,561), worst at
 ``u_return1/g_entry[27].listed[1]``. Its setup repair was running at
 landing (00:50), its hold repair and reports after it.
+
+Run P13's global route, second start
+====================================
+
+The first start was stopped by the end of its session during the setup
+repair. The stage started again at 01:03 from the same tree database
+(reused by its content hash, 4 threads) and repeated the first start's
+figures that its record gives: first route with no overflow, 898 slew
+buffers in 599 nets after it, setup -117.9 ps over 1,012 endpoints
+before the setup repair (and, before the first route, 40 port buffers
+and 577 slew and capacitance buffers in 79 nets).
+
+- Setup repair on the route's parasitics (margin 10 ps, TNS repair on
+  every violating endpoint), 01:58 to 03:30: 652 cells resized (612 of
+  them a faster threshold flavour), 2 buffers, 23 pin swaps. Setup
+  -117.9 ps to -54.4 ps; 373 endpoints still violate (TNS -5,706 ps,
+  from -57,994), worst at ``u_return0/g_entry[5].staged[1]``. Run P11 at
+  the same point: -158.6 ps over 1,270 endpoints.
+- Hold repair: 1,011 endpoints, -75.9 ps before it (worst at
+  ``u_xbar/g_port[0].hold_include[3]``); it was still running at
+  landing (06:20), having started at 03:30. A stack trace of the process
+  showed it in the global router's maze route under the resizer's
+  parasitics update, called for each hold buffer it makes.
+- The repairs on the route's parasitics took the stage most of its time:
+  the setup repair 92 minutes, the hold repair nearly three hours by
+  landing. A later run can time the hold repair on placement
+  parasitics and reroute once after it, and bound the setup repair's
+  TNS pass. The stage's database is written when the hold repair ends;
+  the detailed route (14 threads) is set to follow it.
+
+The worst paths, read on the tree stage's database with placement
+parasitics (an own timing session, not a flow stage), are the two that
+runs P9 to P11 named:
+
+- From ``u_return3/stage3_sector`` (at x 482, y 44 um) through the
+  engine's request logic beside partition 3's list pins (x 489 to 506,
+  y 110 um), along the south strip to the crossbar's port arbiter
+  (x 295 to 309 um), and back as a grant into ``u_return1``'s entry flags
+  (x 210 to 293 um): about 400 um of wire and 20 gates, slack -29.8 ps
+  on that database. One engine's request decides another engine's
+  grant, so the loop spans the four engines; the register that starts
+  it lies 66 um south of the logic that it feeds.
+- From ``u_xbar/g_port[2].holder`` (the port's token holder) to
+  ``u_return0`` 210 um west (165 ps of buffered wire), through the
+  urgent flags and the round-robin pick into ``u_chan0/ret_read_entry``:
+  slack -54.4 ps on that database. The token is a function of
+  registers alone (the holder and its age counter), so computing it
+  from their next values into a register beside each engine keeps every
+  cycle's behaviour and takes the long wire out of this path; it is an
+  RTL change after freeze and needs the run's sign-off report as its
+  reason. Not done.
+
+DRC of run P9, read again
+=========================
+
+The marker counts of run P9's DRC quoted above and in run P11's record
+are not failures. The command judges each rule of the deck except those
+that stock blocks break as well (the via-width rules V1.M2 to V7.M8
+AUX.2, M4 to M7 S.3 to S.5, the cells' LIG, GATE, V0 and V1 rules and
+some more), and counts a marker only where it touches its window, not in
+the 0.6 um margin that each window's cut carries. Read that way from the
+marker files of the 260 windows that had ended (an own reading of the
+files with the window grid rebuilt from the die's outline, not a check;
+the same reading of rdc_chan's passing run P8 finds nothing, as its
+report says), no marker of a judged rule lies in its window. The
+non-stock markers that the files hold (GCUT.AUX.1, M4.W.5, M2.A.1,
+V1.M2.EN.2 and a few others, 822 in all) all lie in the margins, near
+the edge of each window's cut (why they arise there was not traced).
+The top's DRC has still not run to its end on
+any layout.

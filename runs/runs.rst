@@ -40,6 +40,7 @@ P12    rdc_top, crossbar fences     CTS         -396.6    -480,959   -319.1  n/a
 P12    rdc_top, crossbar fences     global rt   n/a       n/a        n/a     see rec.  n/a    n/a
 P13    rdc_top, north fences, taps  CTS         +2.5      0.0        +4.8    n/a       n/a    81,685
 P13    rdc_top, north fences, taps  global rt   -117.9    -57,994.3  -219.4  0         n/a    before repair
+P13    rdc_top, north fences, taps  global rt   -54.4     -5,706.0   -75.9   0         n/a    after setup repair
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),

@@ -58,9 +58,14 @@ the clock tree grows from two taps, one for each strip, since one tree over
 both put buffers in the partition row and clocked some registers 481 ps
 late (run P12). Run P13 carries these: its tree stage met setup (+2.5 ps) and
 hold (+4.8 ps) on placement estimates, with 9,519 hold buffers (run P11:
-18,119); its first global route ended with no overflow, and setup read
--117.9 ps there before repair (run P11: -371.2 ps); its repairs were
-running at landing. The own floorplan check still fails the partition's routed
+18,119); its global route ended with no overflow, and setup read
+-117.9 ps there before repair (run P11: -371.2 ps) and -54.4 ps after the
+setup repair (run P11: -158.6 ps), with 373 endpoints still short; the
+hold repair on the route's parasitics, which reroutes after each buffer,
+was still running at landing, four hours into the stage. DRC: the marker
+counts that earlier records quoted for run P9 lie in rules that the
+command does not judge or outside their windows (run P13's record); the
+top's DRC has not yet run to its end. The own floorplan check still fails the partition's routed
 utilization (61.0% against its 60% allowance). Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
@@ -78,7 +83,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -388.6 ps at sign-off and flat (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow) | P9, P10, P11, P13 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -388.6 ps at sign-off and flat (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow) | P9, P10, P11, P13 |
 | Hold, rdc_top | >= 0 | -295.5 ps at sign-off (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow) | P9, P10, P13 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
@@ -102,7 +107,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
 | Synthesized logic cells | at most 1.5 x planned (72,000 and 45,000) | 45,426 and about 40,900 | P3 |
 | Static IR drop | 0.8% partition, 1.7% top | 0.70% rdc_chan (VSS; VDD 0.66%) (P8); rdc_top VDD 1.70% (1.7004%, a miss), VSS 20.99% on the rails along the partitions' south and north edges, which had no via stack (P9; grid fixed, not yet measured) | P8, P9 |
-| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean; DRC fails (tens of thousands of via-width and M4 spacing markers outside the partitions, the first window in the crossbar's cluster; not yet traced to the end) (P9) | P6, P9 |
+| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean; DRC not finished (260 of 320 windows ended; an own reading of their marker files finds every marker in a rule that the command does not judge, or outside its window) (P9) | P6, P9 |
 | Scan shift, final netlist | every chain | rdc_top: 9 chains pass (P9's netlists, zero delay) | P9 |
 | Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done | |
 
