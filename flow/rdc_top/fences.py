@@ -24,7 +24,8 @@
 #          slice (the beat select, the slot select, the send logic), in
 #          the row between the staging RAMs and partition p;
 #   north: the client output registers (cl_rsp_data, cl_rsp_tag,
-#          cl_rsp_sector, cl_rsp_valid of port p, g_port[p].u_client_gate)
+#          cl_rsp_sector, cl_rsp_valid of port p, g_port[p].client_*,
+#          g_port[p].u_client_gate)
 #          along the top's north edge above partition p.
 # The port's grant logic (age, load, holder) is left free: it answers all
 # four return engines within one cycle and belongs between them.
@@ -70,7 +71,10 @@ def seed(name):
     match = re.match(r"u_xbar/g_port\[(\d+)\]\.(\w+)", plain)
     if match:
         part = match.group(2)
-        if part == "u_client_gate":
+        # The client output registers keep the slice's own name where
+        # synthesis does not name them after the port they drive (the
+        # one-bit client_sector of each port in run P13's netlist).
+        if part == "u_client_gate" or part.startswith("client_"):
             return int(match.group(1)), "north"
         if part.startswith("hold_") or part == "u_hold_gate":
             return int(match.group(1)), "south"

@@ -104,7 +104,33 @@ proc repair_timing {args} {
     if {[llength $port_buffers]} {
       unset_dont_touch $port_buffers
     }
+    # Hold is repaired on placement parasitics inside one incremental
+    # route. On the route's own parasitics the router rerouted the nets of
+    # each buffer as it was inserted: run P13's hold repair took 3 h 40 min
+    # for -75.9 to -8.7 ps (a stack trace showed FastRoute's maze route
+    # under the parasitics update). Here the router collects the changed
+    # nets and routes them once, after legalisation. Placement estimates
+    # read hold better than the route does, so the repair aims at its own
+    # margin (ROUTE_HOLD_MARGIN): a scratch trial of this sequence on run
+    # P14's partition tree database, at 40 ps, took hold on the route's
+    # parasitics from -4.8 to +13.7 ps with 4,014 buffers, and every net
+    # had a guide after the one incremental route. The hold that this
+    # leaves on the route's parasitics is reported below; the top has no
+    # repair on its routed database yet, so sign-off measures what remains.
+    set index [lsearch -exact $args -hold_margin]
+    if {$index < 0} {
+      error "repair_timing -hold: no -hold_margin in '$args'"
+    }
+    lset args [expr {$index + 1}] $::env(ROUTE_HOLD_MARGIN)
+    flow_global_route -start_incremental
+    estimate_parasitics -placement
+    report_worst_slack -min -digits 1
     flow_repair_timing {*}$args
+    report_worst_slack -min -digits 1
+    detailed_placement
+    flow_global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_worst_slack -min -digits 1
     if {[llength $port_buffers]} {
       set_dont_touch $port_buffers
     }
