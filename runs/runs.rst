@@ -41,6 +41,8 @@ P12    rdc_top, crossbar fences     global rt   n/a       n/a        n/a     see
 P13    rdc_top, north fences, taps  CTS         +2.5      0.0        +4.8    n/a       n/a    81,685
 P13    rdc_top, north fences, taps  global rt   -117.9    -57,994.3  -219.4  0         n/a    before repair
 P13    rdc_top, north fences, taps  global rt   -54.4     -5,706.0   -75.9   0         n/a    after setup repair
+P14    rdc_chan, clean rebuild      sign-off    +19.5     0.0        +6.7    n/a       0      8,603
+P14    rdc_top, clean rebuild       placement   -0.1      n/a        n/a     n/a       n/a    80,647
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -51,4 +53,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p8_eco_and_top_route.rst`` (P8: the partition ECO's sign-off figures, the top's route),
 ``p9_top_first_route.rst`` (P9: the top's first detailed route; P10: the tree stage's repairs),
 ``p11_top_signoff_and_scan_gates.rst`` (P9's sign-off run and flat timing, the scan gates, P10's detailed route, P11),
-``p13_crossbar_fences_and_clock_taps.rst`` (P11's global route, the crossbar fences of P12 and P13, the grid along the partitions, the clock taps).
+``p13_crossbar_fences_and_clock_taps.rst`` (P11's global route, the crossbar fences of P12 and P13, the grid along the partitions, the clock taps),
+``p14_rebuild_from_clean.rst`` (P14: both levels from an empty build folder, the top's hold repair at global route).

@@ -1,0 +1,81 @@
+=====================================================================
+P14: both levels rebuilt from an empty build folder
+=====================================================================
+
+Run P14 starts from an empty build folder: none of the databases of runs
+P8 to P13 was at hand, so every stage of both levels ran again from the
+committed files. The partition ran with the flow of commit cc8fd7e (its
+stages are the same in commit e59a2f2), the top with the flow of commit
+e59a2f2, which changes two things against run P13: the client output
+registers named ``g_port[p].client_*`` join their port's north fence, and
+the top's global route repairs hold on placement parasitics inside one
+incremental route (both below). Figures are the flow's own reports unless
+a line names a sign-off run.
+
+Partition
+=========
+
+``make chan-gds chan-views chan-final_check NUM_THREADS=14`` (08:33 to
+10:38, 2 h 5 min for synthesis to the ECO's routed database):
+
+=====================================  ==============  ==============
+Figure                                 Run P8          Run P14
+=====================================  ==============  ==============
+Placement, setup (estimate)            +0.8 ps (P3)    +0.8 ps
+Tree stage, hold (estimate)            +14.1 ps (P5)   +14.1 ps
+Global route, setup and hold           +9.8, +13.9 ps  +9.8, +13.9 ps
+                                       (P5)
+Detailed route                         0 violations    0 violations
+                                                       (44 min)
+ECO: extracted before it               -7.3, +2.8 ps   -7.3, +2.8 ps
+ECO: ties split, ports buffered        511, 34 (E1)    511, 19
+ECO: reroute of the whole block        0 violations    0 violations
+                                                       (32 min)
+=====================================  ==============  ==============
+
+Run P8's column holds its first ECO round, made with the ECO script of
+that time; its second round's figures are not in its record. Run P14's
+single ECO stage, with the current script, buffered 19 ports. The floorplan check fails as before on the routed
+utilization (61.0% against the 60% that it allows; listed in the README
+and ``signoff/pending``), so ``make`` stops after the views and the GDS.
+
+Sign-off, ``signoff run signoff/rdc_chan.toml -j 3`` (10:43 to 11:09):
+**SIGNOFF PASS**, 28 checks passed (run P8: 27; the record check now
+compares the 15 figures of ``runs/signoff.csv``, and all 15 agree). Setup
++19.534 ps and hold +6.724 ps at the slow corner, the same as run P8's;
+hold +8.92 ps at the fast corner; port-register skew 51.4 ps; worst slew
+within the limit; IR drop 0.70%; DRC, LVS and routing clean. The partition
+therefore rebuilds from the committed files to the same signed-off result.
+
+Top
+===
+
+``make top-gds top-final_check NUM_THREADS=12`` from 10:42, against the
+partition views above. Fences: 269 cells in each port's north fence (one
+more than run P13: the one-bit ``client_sector`` register, which
+synthesis names after the slice rather than after ``cl_rsp_sector``).
+Placement: setup -0.1 ps on placement estimates, design area
+80,647 um2 (52%).
+
+Global route: hold on placement parasitics
+==========================================
+
+Run P13's hold repair on the route's own parasitics took 3 h 40 min: the
+router rerouted each buffer's nets as the buffer went in. The top's global
+route now repairs hold with placement parasitics while the router only
+collects the changed nets, then legalises and routes them once
+(``ROUTE_HOLD_MARGIN``, 40 ps). Two scratch trials on run P14's partition
+tree database (one thread, outside the flow; scripts not committed):
+
+- Placement parasitics inside one incremental route, 40 ps margin: hold
+  on the route's parasitics from -4.8 ps to +13.7 ps, 4,014 buffers,
+  43 min in all; the guides after the one incremental route covered
+  every one of the 73,508 routable nets.
+- The route's parasitics written to SPEF and read back, with the
+  changed nets on placement estimates: the reader could not place
+  thousands of nodes (STA-1652 on nets that share their name with a
+  delay buffer, such as ``u_lookup_in/clock_delay10350``), so the
+  parasitics it timed were not the route's. Stopped and not used.
+
+The first form is in the flow. The margin comes from the first trial: the
+route read about 26 ps less hold than the placement estimate there.

@@ -28,7 +28,10 @@ chan-eco`, which repairs slew, ties, port buffers and timing and reroutes
 the whole block from its guides), its whole sign-off run says SIGNOFF PASS
 with 27 checks passed (run P8): setup +19.53 ps and hold +6.72 ps at the
 slow corner, every pin within the slew and capacitance limits, routing, DRC
-deck and LVS clean. The top `rdc_top` has its first whole sign-off report, on run P9 (run
+deck and LVS clean. Run P14 rebuilt it from an empty build folder with
+the committed flow (synthesis to the ECO's reroute in 2 h 5 min on 14
+threads) and its sign-off run again says SIGNOFF PASS, with the same
+setup and hold figures and 28 checks passed. The top `rdc_top` has its first whole sign-off report, on run P9 (run
 P8's tree routed against P6's partition views, with no timing repair after
 the tree): lock, design, bench, coverage, mutants, gate-level simulation,
 size, structure, clock-domain crossings, placement, macros, grid, routing,
@@ -82,10 +85,10 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8 |
+| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14 |
 | Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -388.6 ps at sign-off and flat (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow) | P9, P10, P11, P13 |
 | Hold, rdc_top | >= 0 | -295.5 ps at sign-off (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow) | P9, P10, P13 |
-| Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8 |
+| Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
 | Detailed-route violations, rdc_top | 0 | 0 (sign-off routing check passes) | P9 |
