@@ -42,11 +42,15 @@ formal:
 # ------------------------------------------------------------
 # Sign-off of every level
 # ------------------------------------------------------------
-# Both levels to GDS, the command on each level, then the own checks.
-# A failed sign-off run still leaves its report, so the own checks run
-# after both and the target fails at the end.
-signoff: chan-gds chan-views chan-final_check top-gds top-final_check
+# Both levels to GDS, the floorplan checks of the routed levels, the
+# delivered partition views against those just written, the command on each
+# level, then the own checks. A failed check or sign-off run still leaves
+# its report, so everything runs and the target fails at the end (the
+# partition's routed utilization fails its floorplan check: README).
+signoff: chan-gds chan-views top-gds
 	status=0; \
+	$(MAKE) -k chan-final_check top-final_check || status=1; \
+	$(MAKE) chan-views-check || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(NUM_THREADS) || status=1; \
 	done; \

@@ -226,6 +226,18 @@ $(eval $(call stage,rdc_top,fences,$(BUILD_DIR)/rdc_top/fences.odb,\
 # them from the placed partition instead, for early checks of the top, and
 # CHAN_VIEW_SOURCE=final from the detailed route before the ECO.
 CHAN_VIEW_SOURCE ?= $(rdc_chan.last)
+# CHAN_VIEW_SOURCE=delivered copies the hand-off views committed in
+# views/rdc_chan instead (written from the signed-off partition of run
+# P14), so that the top's flow can start on a clean machine while the
+# partition is rebuilt beside it. The top's stages hash the views' content,
+# so views written again from the partition leave them as they are when
+# they agree; chan-views-check compares the two.
+DELIVERED_VIEWS ?= views/rdc_chan
+ifeq ($(CHAN_VIEW_SOURCE),delivered)
+$(rdc_chan.views): $(BUILD_DIR)/rdc_chan/%: $(DELIVERED_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+else
 chan_view_db     := $(BUILD_DIR)/rdc_chan/$(CHAN_VIEW_SOURCE).odb
 chan_view_spef   := $(if $(filter placed,$(CHAN_VIEW_SOURCE)),,$(BUILD_DIR)/rdc_chan/$(CHAN_VIEW_SOURCE).spef)
 $(eval $(call stage,rdc_chan,abstract,$(BUILD_DIR)/rdc_chan/rdc_chan.lef,\
@@ -240,6 +252,17 @@ $(foreach corner,slow typical fast,$(eval $(call stage,rdc_chan,view_$(corner),$
   OUT=$(BUILD_DIR)/rdc_chan/rdc_chan.$(corner).lib CORNER=$(corner) \
   SDC=constraints/rdc_chan.func.sdc,\
   $(TCL_STAGE) $(FLOW_DIR)/rdc_chan/view.tcl)))
+endif
+
+# The views written from the partition's last stage against the delivered
+# ones, byte for byte; a missing file fails.
+chan-views-check: chan-views
+	@test "$(CHAN_VIEW_SOURCE)" = "$(rdc_chan.last)" || \
+	  { echo "error: chan-views-check needs the views written from $(rdc_chan.last), not $(CHAN_VIEW_SOURCE)"; exit 1; }
+	@status=0; for view in $(notdir $(rdc_chan.views)); do \
+	  if cmp -s $(BUILD_DIR)/rdc_chan/$$view $(DELIVERED_VIEWS)/$$view; then echo "PASS  $$view"; \
+	  else echo "FAIL  $$view differs from $(DELIVERED_VIEWS)/$$view or is missing"; status=1; fi; \
+	done; exit $$status
 
 # ------------------------------------------------------------
 # Targets
@@ -262,4 +285,4 @@ $(foreach name,$(FLOW_STAGES),$(eval top-$(name): $(call stage_output,rdc_top,$(
 chan-views: $(rdc_chan.views)
 top-fences: $(BUILD_DIR)/rdc_top/fences.odb
 
-.PHONY: $(addprefix chan-,$(FLOW_STAGES) views) $(addprefix top-,$(FLOW_STAGES) fences) FORCE
+.PHONY: $(addprefix chan-,$(FLOW_STAGES) views views-check) $(addprefix top-,$(FLOW_STAGES) fences) FORCE

@@ -79,3 +79,28 @@ tree database (one thread, outside the flow; scripts not committed):
 
 The first form is in the flow. The margin comes from the first trial: the
 route read about 26 ps less hold than the placement estimate there.
+
+Delivered partition views
+=========================
+
+From an empty build folder the top cannot start until the partition has
+reached its ECO database (2 h 5 min here), and the whole chain of both
+levels to a routed top is longer than a working day on this machine. The
+partition views of run P14 are therefore committed in ``views/rdc_chan``
+as the partition's hand-off views, and ``CHAN_VIEW_SOURCE=delivered``
+copies them into the build folder, so that the top starts at once and the
+partition is rebuilt beside it. The top's stages hash the views' content,
+so run P14's top (built against views written from the partition) and a
+top built against the delivered copies share their stages.
+
+``make chan-views-check`` writes the views from the partition's last stage
+and compares them byte for byte with the delivered ones: on run P14 all
+four agree. Given a copy of the delivered folder with the abstract's size
+changed by 0.01 um and the fast view removed
+(``DELIVERED_VIEWS=<copy>``), it reported both and failed. A scratch
+build folder with ``CHAN_VIEW_SOURCE=delivered`` took the views by copy,
+and ``make -n top-cts`` there listed no stage of the partition.
+
+``make signoff`` now runs both levels' floorplan checks with ``-k`` inside
+its recipe, so that the partition's known utilization miss no longer
+stops it before the top, and runs ``make chan-views-check``.

@@ -130,6 +130,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table, run records and layout pictures |
+| `views/` | the signed-off partition's hand-off views (abstract and Liberty), generated and committed |
 
 ## Tools
 
@@ -147,7 +148,9 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make chan-place`, `make top-place` | the flow of one level through placement |
 | `make chan-gds`, `make top-gds` | the flow of one level through routing, fill and GDS |
-| `make signoff` | every level through the flow to GDS, the whole sign-off run of each level, then `make own-checks` |
+| `make signoff` | every level through the flow to GDS, the floorplan checks of the routed levels, `make chan-views-check`, the whole sign-off run of each level, then `make own-checks` |
+| `make chan-views-check` | the partition views written from its last stage against the delivered ones in `views/` |
+| `make -j 2 chan-gds top-gds CHAN_VIEW_SOURCE=delivered` | both levels side by side on a clean machine, the top against the delivered partition views |
 | `make own-checks` | four-state simulation, floorplan check self-tests, flat timing and skew (`make timing`), scan shift of the final netlists (`make scan`) |
 
 Results go to `build/`, which is not committed. Each flow stage reruns when the
