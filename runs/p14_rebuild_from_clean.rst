@@ -104,3 +104,35 @@ and ``make -n top-cts`` there listed no stage of the partition.
 ``make signoff`` now runs both levels' floorplan checks with ``-k`` inside
 its recipe, so that the partition's known utilization miss no longer
 stops it before the top, and runs ``make chan-views-check``.
+
+Revision B: insertion points in revision A's netlist (probe)
+=============================================================
+
+The waiter cap is one more term in three places of the match unit's merge
+decision: ``hit_open[q]``, ``want_new[q]`` and ``new_path[q][a]``
+(revision B's patch). A functional ECO on revision A's routed partition
+needs nets there to gate. A scratch probe (Yosys and Python, outside the
+flow, not committed) simulated revision A's synthesized ``rdc_match``
+(run P14's ``synth.v``, cells read with their Liberty functions; the later
+stages only resize, buffer and clone its cells) and the
+RTL ``rdc_match`` with those signals kept, on 512 random values of every
+input and register (2,289 of 2,290 registers paired by name), and looked
+for nets of equal or inverted value:
+
+- ``match_valid`` and the order bits ``ahead`` each have nets in the
+  netlist (9 to 23 each), so the pairing works;
+- ``open_ok``, ``hit_open``, ``want_new``, the twelve non-constant
+  ``earlier_same`` bits and the twelve non-constant ``new_path`` bits have
+  none: synthesis merged them into the logic after them.
+
+The same simulation of revision B's synthesized ``rdc_match`` (the patched
+RTL through the flow's synthesis script) against revision A found 1,343
+registers whose next state differs once a cap is set, and 10,820 of
+revision B's cells with an internal gate that has no equal in revision A.
+So the cap cannot be added by gating existing nets of this netlist, and a
+patch of whole cones is far beyond the 200 cells that the requirements
+allow. Revision A needs those nets kept through synthesis (for example a
+keep attribute on the three signals of ``u_match`` in the synthesis
+script, with no change of function) before revision B can be an ECO of
+it; that change re-implements both levels. Not done; revision B's ECO
+stays open.
