@@ -114,25 +114,27 @@ decision: ``hit_open[q]``, ``want_new[q]`` and ``new_path[q][a]``
 needs nets there to gate. A scratch probe (Yosys and Python, outside the
 flow, not committed) simulated revision A's synthesized ``rdc_match``
 (run P14's ``synth.v``, cells read with their Liberty functions; the later
-stages only resize, buffer and clone its cells) and the
-RTL ``rdc_match`` with those signals kept, on 512 random values of every
-input and register (2,289 of 2,290 registers paired by name), and looked
-for nets of equal or inverted value:
+stages only resize, buffer and clone its cells) and the RTL ``rdc_match``
+with those signals kept, on 512 random values of every input and register
+(2,289 of 2,290 registers paired by name), and looked for cell pins whose
+net carries an equal or inverted value. Every non-constant bit of the
+three signals has at least one: ``hit_open`` 1 to 8 nets a bit,
+``want_new`` 2 to 4, ``new_path`` 1 to 5 (for example ``u_match/_43243_``
+carries the inverse of ``hit_open[1]``, ``u_match/_29133_`` carries
+``new_path[2]``), and so do the cap's inputs ``earlier_same`` and
+``view_total``. The cap can therefore be added by gating those nets (every
+net that carries one of the functions) with new logic.
 
-- ``match_valid`` and the order bits ``ahead`` each have nets in the
-  netlist (9 to 23 each), so the pairing works;
-- ``open_ok``, ``hit_open``, ``want_new``, the twelve non-constant
-  ``earlier_same`` bits and the twelve non-constant ``new_path`` bits have
-  none: synthesis merged them into the logic after them.
+The probe's first version took the ASAP7 flop's internal state (the
+Liberty ``ff`` group holds the complement, ``next_state : "!D"``) as the
+register's value, complemented every register against the RTL, and found
+none of these nets; the commit before this section said so, wrongly.
+With the polarity corrected, the registers' own nets (``match_valid``,
+the order bits) still pair, and the three signals pair as above.
 
 The same simulation of revision B's synthesized ``rdc_match`` (the patched
-RTL through the flow's synthesis script) against revision A found 1,343
-registers whose next state differs once a cap is set, and 10,820 of
-revision B's cells with an internal gate that has no equal in revision A.
-So the cap cannot be added by gating existing nets of this netlist, and a
-patch of whole cones is far beyond the 200 cells that the requirements
-allow. Revision A needs those nets kept through synthesis (for example a
-keep attribute on the three signals of ``u_match`` in the synthesis
-script, with no change of function) before revision B can be an ECO of
-it; that change re-implements both levels. Not done; revision B's ECO
-stays open.
+RTL through the flow's synthesis script) against revision A's shows why a
+patch must gate these nets rather than swap whole cones: once a cap is
+set, 1,343 registers get a different next state, and 10,820 of revision
+B's cells hold a gate whose value no net of revision A carries. Revision
+B's ECO is not done; the nets above are where it starts.
