@@ -138,3 +138,18 @@ patch must gate these nets rather than swap whole cones: once a cap is
 set, 1,343 registers get a different next state, and 10,820 of revision
 B's cells hold a gate whose value no net of revision A carries. Revision
 B's ECO is not done; the nets above are where it starts.
+
+The same probe on the routed netlist of run P14 (``eco.v``, with its
+buffers, clones and scan flops) finds the three signals there as well,
+and also the match unit's ``open_total`` (each engine's waiter total plus
+rank plus one, 19 of its 20 bits), the partition's write strobe of the
+control word (``u_regs/_972_``, inverted) and the order and same-address
+bits that the cap reads. A
+patch module written from revision B's change, taking those nets as
+inputs and giving the gated values as outputs, maps to 162 cells with
+Yosys's default ABC script and to 190 with the flow's speed script,
+before the four cap flops, their write and read-back logic and the
+inverters that the nets' polarities need: about the whole 200-cell
+allowance. The plan's estimate of 60 gates for the cap is low by a
+factor of about three, as run T1 found; the ECO has little room for
+timing repair on the match loop, which the cap lengthens.
