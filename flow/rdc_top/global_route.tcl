@@ -122,6 +122,13 @@ proc repair_timing {args} {
       error "repair_timing -hold: no -hold_margin in '$args'"
     }
     lset args [expr {$index + 1}] $::env(ROUTE_HOLD_MARGIN)
+    # The placement estimate takes the clock wires on M5, as the tree stage
+    # does. With the platform's clock resistance (51 ohm/um, from the
+    # setup file that every stage reads) run P14's first start read hold
+    # at -273.6 ps, 14,280 endpoints under the margin; the tree stage had
+    # met hold on M5 estimates, and its database read the same way clocked
+    # u_return0's entry flags at 799 ps at the fast corner.
+    set_wire_rc -clock -layer M5
     flow_global_route -start_incremental
     estimate_parasitics -placement
     report_worst_slack -min -digits 1
