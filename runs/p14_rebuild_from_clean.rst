@@ -50,7 +50,8 @@ therefore rebuilds from the committed files to the same signed-off result.
 Top
 ===
 
-``make top-gds top-final_check NUM_THREADS=12`` from 10:42, against the
+``make top-gds top-final_check NUM_THREADS=12`` from 10:42 (placement done
+at 10:57), against the
 partition views above. Fences: 269 cells in each port's north fence (one
 more than run P13: the one-bit ``client_sector`` register, which
 synthesis names after the slice rather than after ``cl_rsp_sector``).
@@ -104,6 +105,41 @@ and ``make -n top-cts`` there listed no stage of the partition.
 ``make signoff`` now runs both levels' floorplan checks with ``-k`` inside
 its recipe, so that the partition's known utilization miss no longer
 stops it before the top, and runs ``make chan-views-check``.
+
+Top: tree stage and global route
+================================
+
+Tree stage (10:57 to 11:25): the taps' registers at 475.3 and
+467.8 ps, three delay buffers at the root, the partitions' clock pins at
+228 to 259 ps; setup -288.8 ps before repair (worst at
+``u_chan0/ret_read_entry[2]``; run P13: -174.0 ps), +1.1 ps after it;
+hold +6.6 ps after 9,671 hold buffers (run P13: 9,519); design area
+81,728 um2 (53%).
+
+Global route, first start (stopped): 37 ports buffered and 627 buffers
+in 87 nets on placement parasitics, then a first route with no overflow
+on any layer (1,644,941 um; M7 at 6.45% of its resources), hold -238.6 ps
+on the route with the test ports free. Repair on the route's parasitics:
+839 slew misses, 1,270 buffers in 834 nets. Setup with the test ports at
+their functional values: -145.8 ps over 869 endpoints before the repair,
+**-28.9 ps** after it, 13 endpoints left (run P13: -54.4 ps, 373 left),
+worst at ``u_chan3/ret_read_entry[4]``.
+
+The hold repair then read -273.6 ps on placement parasitics, with 14,280
+endpoints under its 40 ps margin, where the tree stage had met hold. The
+cause: the stages read the platform's setup file, which gives clock wires
+51 ohm/um, and only the tree stage sets them to M5 (19 ohm/um). Read that
+way, the tree stage's own database clocks ``u_return0``'s entry flags at
+799 ps at the fast corner and shows -286.0 ps of hold from
+``u_chan0/wl_entry[3]``; with M5 clock wires the same database reads
++6.6 ps in functional mode and -32.3 ps with the test ports free (from
+``test_mode`` into ``u_reset/core_stage``). The repair would have buffered
+paths that only the estimate made short, so the stage was stopped at
+13:07 after 1 h 42 min, the hold repair's estimate now takes M5 clock
+wires (commit cdb3058), and the stage started again at 13:10 from the tree
+database. The partition trial of the hold repair above ran with the
+platform's clock wires too; its figures stand for that form only.
+
 
 Revision B: insertion points in revision A's netlist (probe)
 =============================================================

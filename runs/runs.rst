@@ -43,6 +43,8 @@ P13    rdc_top, north fences, taps  global rt   -117.9    -57,994.3  -219.4  0  
 P13    rdc_top, north fences, taps  global rt   -54.4     -5,706.0   -75.9   0         n/a    after setup repair
 P14    rdc_chan, clean rebuild      sign-off    +19.5     0.0        +6.7    n/a       0      8,603
 P14    rdc_top, clean rebuild       placement   -0.1      n/a        n/a     n/a       n/a    80,647
+P14    rdc_top, clean rebuild       CTS         +1.1      0.0        +6.6    n/a       n/a    81,728
+P14    rdc_top, clean rebuild       global rt   -28.9     -215.6     n/a     0         n/a    stopped
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
