@@ -140,6 +140,32 @@ wires (commit cdb3058), and the stage started again at 13:10 from the tree
 database. The partition trial of the hold repair above ran with the
 platform's clock wires too; its figures stand for that form only.
 
+Global route, second start (13:10 to 14:53): the same figures up to the
+setup repair (first route 1,644,941 um with no overflow, 1,270 slew
+buffers, setup -145.8 ps before and -28.9 ps after the setup repair).
+Hold repair on placement parasitics with M5 clock wires: -36.8 ps before
+it, 12,658 endpoints under the 40 ps margin; it inserted 30 buffers and
+stopped with RSZ-0064 (not every check within its margin), -25.8 ps
+after it (worst at ``u_apb/cfg_addr[4]``'s scan input). After the one
+incremental route, on the route's parasitics with the test ports free:
+hold -124.6 ps (TNS -5,763 ps), worst from ``u_return1/record_tag[77]``
+into ``u_xbar/g_port[1].hold_tag[37]``, whose clock arrives 595 ps
+against the launch's 312 ps at the fast corner: the tree's branches,
+even on the tree stage's M5 estimates, come apart by about 280 ps on the
+route's parasitics, as run P10's record found for its tree. Setup with
+the test ports free reads -3,067 ps (the scan enable's paths at the
+functional period, which shift mode times at its own). The stage's
+closing report lists 368 pins over the slew limit (worst 938 ps at
+``u_xbar/_10338_/C``) and 7 over the capacitance limit, after the last
+incremental route. Design area 83,462 um2 (54%).
+
+So the hold that the route sees is the tree's skew on routed clock wires,
+which neither hold repair on estimates can see; a hold repair on the
+routed database's extracted parasitics (an ECO stage of the top, which
+the flow does not yet have) or a tree evened on the route's clock
+parasitics is needed. The detailed route started at 15:05 (12 threads)
+and will not end before the end of this working session.
+
 
 Revision B: insertion points in revision A's netlist (probe)
 =============================================================

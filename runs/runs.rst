@@ -45,6 +45,7 @@ P14    rdc_chan, clean rebuild      sign-off    +19.5     0.0        +6.7    n/a
 P14    rdc_top, clean rebuild       placement   -0.1      n/a        n/a     n/a       n/a    80,647
 P14    rdc_top, clean rebuild       CTS         +1.1      0.0        +6.6    n/a       n/a    81,728
 P14    rdc_top, clean rebuild       global rt   -28.9     -215.6     n/a     0         n/a    stopped
+P14    rdc_top, clean rebuild       global rt   -28.9     -215.6     -124.6  0         n/a    83,462
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),

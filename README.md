@@ -75,7 +75,11 @@ partition's delivered views (`views/rdc_chan`), reached -28.9 ps of setup
 after its global route's setup repair; that stage was stopped in its hold
 repair, whose placement estimate took the platform's clock wire
 resistance and read hold misses that the tree stage had met, and it was
-started again with M5 clock wires (run P14's record). Revision B exists as an RTL patch with its own bench;
+started again with M5 clock wires. The second start ended with the same
+setup and hold -124.6 ps on the route's parasitics (the tree's branches
+come apart by about 280 ps on routed clock wires), and 368 pins over the
+slew limit; its detailed route was running at landing (run P14's
+record). Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
 
@@ -93,7 +97,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14 |
 | Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -388.6 ps at sign-off and flat (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again) | P9, P10, P11, P13, P14 |
-| Hold, rdc_top | >= 0 | -295.5 ps at sign-off (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow) | P9, P10, P13 |
+| Hold, rdc_top | >= 0 | -295.5 ps at sign-off (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free) | P9, P10, P13, P14 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
