@@ -74,7 +74,8 @@ rdc_top.global_route_sources := $(FLOW_DIR)/port_buffers.tcl
 rdc_top.detail_route  := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top.block_libs)
 rdc_top.eco           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=0 \
                          CLOCK_PORTS="clk apb_pclk" $(rdc_top.block_libs)
-rdc_top.last          := final
+rdc_top.eco_script    := $(FLOW_DIR)/rdc_top/eco.tcl
+rdc_top.last          := eco
 rdc_top.gds           := DESIGN=rdc_top EXTRA_LEFS=$(BUILD_DIR)/rdc_chan/rdc_chan.lef \
                          EXTRA_GDS=$(BUILD_DIR)/rdc_chan/final.gds
 
@@ -188,9 +189,9 @@ $(call stage,$(1),detail_route,$(BUILD_DIR)/$(1)/final.odb,\
 # and sign-off in place of the detailed route's.
 $(call stage,$(1),eco,$(BUILD_DIR)/$(1)/eco.odb,\
   $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/open.tcl $(FLOW_DIR)/eco.tcl \
-  constraints/$(1).func.sdc $(3),\
+  constraints/$(1).func.sdc $(3) $($(1).eco_script),\
   IN=$(BUILD_DIR)/$(1)/final.odb OUT=$(BUILD_DIR)/$(1)/eco.odb $($(1).eco),\
-  $(TCL_STAGE) $(FLOW_DIR)/eco.tcl)
+  $(TCL_STAGE) $(or $($(1).eco_script),$(FLOW_DIR)/eco.tcl))
 
 $(call stage,$(1),congestion,$(BUILD_DIR)/$(1)/congestion.png,\
   $(BUILD_DIR)/$(1)/global_route.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/congestion.py,\

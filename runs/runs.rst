@@ -46,6 +46,9 @@ P14    rdc_top, clean rebuild       placement   -0.1      n/a        n/a     n/a
 P14    rdc_top, clean rebuild       CTS         +1.1      0.0        +6.6    n/a       n/a    81,728
 P14    rdc_top, clean rebuild       global rt   -28.9     -215.6     n/a     0         n/a    stopped
 P14    rdc_top, clean rebuild       global rt   -28.9     -215.6     -124.6  0         n/a    83,462
+P15    rdc_top, rebuilt again       CTS         +1.1      0.0        +6.6    n/a       n/a    81,728
+P15    rdc_top, rebuilt again       global rt   -28.9     -215.6     -124.6  0         n/a    83,462
+P15    rdc_top, flow's extraction   detail rt   +82.2     0.0        -50.9   n/a       0      83,462
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -57,4 +60,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p9_top_first_route.rst`` (P9: the top's first detailed route; P10: the tree stage's repairs),
 ``p11_top_signoff_and_scan_gates.rst`` (P9's sign-off run and flat timing, the scan gates, P10's detailed route, P11),
 ``p13_crossbar_fences_and_clock_taps.rst`` (P11's global route, the crossbar fences of P12 and P13, the grid along the partitions, the clock taps),
-``p14_rebuild_from_clean.rst`` (P14: both levels from an empty build folder, the top's hold repair at global route).
+``p14_rebuild_from_clean.rst`` (P14: both levels from an empty build folder, the top's hold repair at global route),
+``p15_top_route_clock_wires.rst`` (P15: both levels again, the top's detailed route and ECO stage, its clock on routed wires).

@@ -14,7 +14,7 @@ read_corner $corner
 # Netlists
 # ------------------------------------------------------------
 set chan_netlist [setting CHAN_NETLIST $build_dir/rdc_chan/final.v]
-set top_netlist  [setting TOP_NETLIST  $build_dir/rdc_top/final.v]
+set top_netlist  [setting TOP_NETLIST  $build_dir/rdc_top/eco.v]
 link_netlists rdc_top [list $chan_netlist $top_netlist]
 
 set partitions [partition_instances rdc_chan]
@@ -28,7 +28,7 @@ if {![llength $partitions]} {
 # WITHOUT_SPEF=1 leaves every wire ideal, for netlists written before
 # routing. The sign-off targets never set it.
 set chan_spef [setting CHAN_SPEF $build_dir/rdc_chan/final.spef]
-set top_spef  [setting TOP_SPEF  $build_dir/rdc_top/final.spef]
+set top_spef  [setting TOP_SPEF  $build_dir/rdc_top/eco.spef]
 if {[setting WITHOUT_SPEF 0]} {
   set parasitics none
 } else {

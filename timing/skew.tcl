@@ -9,9 +9,9 @@ set corner [setting CORNER slow]
 set report [setting REPORT $build_dir/timing/skew_${level}_${corner}.rpt]
 
 set chan_netlist [setting CHAN_NETLIST $build_dir/rdc_chan/eco.v]
-set top_netlist  [setting TOP_NETLIST  $build_dir/rdc_top/final.v]
+set top_netlist  [setting TOP_NETLIST  $build_dir/rdc_top/eco.v]
 set chan_spef    [setting CHAN_SPEF    $build_dir/rdc_chan/eco.spef]
-set top_spef     [setting TOP_SPEF     $build_dir/rdc_top/final.spef]
+set top_spef     [setting TOP_SPEF     $build_dir/rdc_top/eco.spef]
 set chan_lib     [setting CHAN_LIB     $build_dir/rdc_chan/rdc_chan.$corner.lib]
 
 # ------------------------------------------------------------

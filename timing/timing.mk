@@ -16,9 +16,9 @@ timing: timing-flat timing-skew
 # The flow's final files by default. CHAN_RUN and TOP_RUN name the output
 # folders of sign-off runs, whose parasitics come one file per corner.
 CHAN_NETLIST ?= $(if $(CHAN_RUN),$(CHAN_RUN)/layout/final.v,$(BUILD_DIR)/rdc_chan/eco.v)
-TOP_NETLIST  ?= $(if $(TOP_RUN),$(TOP_RUN)/layout/final.v,$(BUILD_DIR)/rdc_top/final.v)
+TOP_NETLIST  ?= $(if $(TOP_RUN),$(TOP_RUN)/layout/final.v,$(BUILD_DIR)/rdc_top/$(rdc_top.last).v)
 chan_spef     = $(if $(CHAN_RUN),$(CHAN_RUN)/parasitics/$(1).spef,$(BUILD_DIR)/rdc_chan/eco.spef)
-top_spef      = $(if $(TOP_RUN),$(TOP_RUN)/parasitics/$(1).spef,$(BUILD_DIR)/rdc_top/final.spef)
+top_spef      = $(if $(TOP_RUN),$(TOP_RUN)/parasitics/$(1).spef,$(BUILD_DIR)/rdc_top/$(rdc_top.last).spef)
 chan_lib      = $(BUILD_DIR)/rdc_chan/rdc_chan.$(1).lib
 
 # Settings and inputs of one corner
@@ -132,3 +132,21 @@ timing-skew: $(TIMING_DIR)/skew_summary.txt
 
 timing-skew-early: $(EARLY_DIR)/skew_summary.txt
 	@cat $<
+
+# ------------------------------------------------------------
+# Clock arrivals on the tree's estimate against a global route
+# ------------------------------------------------------------
+# A measurement for the top's hold: how far each register's clock moves
+# from the tree stage's estimate once its wires are routed (see
+# timing/clock_route.tcl). The tree database is named by its absolute
+# path, so this never starts the flow.
+$(TIMING_DIR)/clock_route_rdc_top.txt: $(abspath $(BUILD_DIR))/rdc_top/cts.odb timing/clock_route.tcl flow/libraries.tcl
+	@mkdir -p $(@D)
+	@echo "== clock arrivals, estimate against global route"
+	@env IN=$< OUT=$@.new BLOCK_LIB_FAST=$(call chan_lib,fast) openroad -no_init -exit timing/clock_route.tcl \
+	  > $(TIMING_DIR)/clock_route_rdc_top.log 2>&1 || { tail -5 $(TIMING_DIR)/clock_route_rdc_top.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: timing-clock-route
+timing-clock-route: $(TIMING_DIR)/clock_route_rdc_top.txt
+	@sed -n '/^route minus estimate/,$$p' $(TIMING_DIR)/clock_route_rdc_top.log

@@ -15,7 +15,7 @@ scan: scan-rdc_chan scan-rdc_top
 # The flow's final netlists by default, or a sign-off run's with
 # CHAN_RUN and TOP_RUN. The chain lists are the scan stage's.
 CHAN_NETLIST ?= $(if $(CHAN_RUN),$(CHAN_RUN)/layout/final.v,$(BUILD_DIR)/rdc_chan/eco.v)
-TOP_NETLIST  ?= $(if $(TOP_RUN),$(TOP_RUN)/layout/final.v,$(BUILD_DIR)/rdc_top/final.v)
+TOP_NETLIST  ?= $(if $(TOP_RUN),$(TOP_RUN)/layout/final.v,$(BUILD_DIR)/rdc_top/$(rdc_top.last).v)
 CHAN_CHAINS  ?= $(BUILD_DIR)/rdc_chan/scan.odb.chains
 TOP_CHAINS   ?= $(BUILD_DIR)/rdc_top/cts.odb.chains
 

@@ -1,0 +1,144 @@
+========================================================================
+P15: both levels again from an empty build folder; the top's clock wires
+========================================================================
+
+Run P15 starts, like run P14, from an empty build folder: the machine was
+new and none of run P14's databases was at hand. Both levels ran from the
+committed files of commit 4065e4e (the flow of run P14's second global
+route), side by side:
+
+- partition: ``make chan-gds NUM_THREADS=5``;
+- top: ``make top-detail_route CHAN_VIEW_SOURCE=delivered
+  NUM_THREADS=10``, against the partition's delivered views
+  (``views/rdc_chan``, written from run P14's signed-off partition).
+
+Figures are the flow's own reports unless a line names a sign-off run.
+
+Top up to the global route
+==========================
+
+Every figure up to the end of the global route equals run P14's second
+start, so the stages repeat exactly at a changed thread count:
+
+=====================================  ==============  ==============
+Figure                                 Run P14         Run P15
+=====================================  ==============  ==============
+Tree stage, setup and hold             +1.1, +6.6 ps   +1.1, +6.6 ps
+Tree stage, design area                81,728 um2      81,728 um2
+Global route, setup after repair       -28.9 ps        -28.9 ps
+Hold, placement estimate, before and   -36.8, -25.8    -36.8, -25.8
+after its repair (30 buffers)          ps              ps
+Hold on the route's parasitics         -124.6 ps       -124.6 ps
+(test ports free)
+Design area after the stage            83,462 um2      83,462 um2
+=====================================  ==============  ==============
+
+Times: tree stage 15:39 to 16:02, global route 16:02 to 17:21 (1 h 19 min
+on ten threads; run P14's second start took 1 h 43 min on twelve beside
+the partition's runs).
+
+The top's clock on routed wires
+===============================
+
+Run P14's record traced the global route's hold misses to the tree's
+branches coming apart on routed clock wires. ``make timing-clock-route``
+(``timing/clock_route.tcl``, new in this run) measures that on the tree
+database: each register's clock arrival at the fast corner alone, first on
+placement estimates with clock wires at M5's resistance (as the tree stage
+builds and evens the tree), then on the parasitics of a global route made
+with the global-route stage's layers. Route minus estimate, by band of the
+floorplan (run P15's tree database)::
+
+    band        registers     p1  median    p99     max   (ps)
+    all              8383    4.8    44.1  149.0   172.3
+    south strip      4419   27.6    47.2   75.9    81.2
+    SRAM row         1139   26.2    67.6  152.0   152.7
+    gap under the     900   26.6    40.4  172.2   172.3
+      partitions
+    north strip      1921    3.7    33.8   39.8    49.0
+
+So the route adds 144 ps of spread (p1 to p99) to the tree at the fast
+corner, and the registers that come latest sit between the staging SRAMs
+(the SRAM row, y 60.5 to 107.3 um) and in the 5 um gap between the SRAMs'
+tops and the partitions (y 107.3 to 112.3 um). Those are the crossbar's
+held beats (``u_xbar/g_port[p].hold_*``) and the return engines' records.
+One such register, ``u_xbar/g_port[1].hold_tag[17]`` (traced with
+``report_checks -format full_clock_expanded`` on both parasitics, in a
+scratch session):
+
+- The net from ``clkbuf_2_1_0_clk_tap_south_net`` (at 191.5, 39.4 um)
+  reaches the port's clock gate at (301.9, 81.0 um), beyond the SRAM of
+  ``u_return1``'s second bank: 71 fF and 69 ps of wire on the estimate,
+  80 fF, 116 ps and a 348 ps slew on the route.
+- The gate's branch net ``clknet_1_1__leaf`` (driver at 304.9, 102.1 um;
+  eight leaf buffers at x 284 to 349 um, y 77 to 109 um, between the SRAMs
+  and in the gap): 26 fF and 6.6 ps on the estimate, 60 fF, 103 ps and a
+  309 ps slew on the route, whose guides hold 296 um of wire (207 um on
+  M5, 76 um on M4) for a net whose pins span 97 um. The SRAMs block M1 to
+  M4 and the partitions M1 to M6, so the route goes round them.
+- In all, the register's clock arrives 561 ps after the edge on the
+  route and 367 ps on the estimate; the launching register of the worst
+  path (``u_return3/record_tag[57]`` in the south strip) moves far less,
+  so the hold check goes from +14.0 ps on the estimate to -135.1 ps on
+  the first route.
+
+Two scratch trials of the clock nets' layers on the same database (one
+global route each, four threads): ``set_routing_layers -clock M6-M7``
+stopped the router (GRT-0228, an edge usage over its limit), and
+``-clock M5-M7`` gave a larger spread (route minus estimate p99 174.9 ps,
+maximum 189.7 ps). Neither is taken into the flow.
+
+Top: detailed route
+===================
+
+The detailed route ran from 17:21 to 19:36 (2 h 15 min on ten threads,
+peak 28.4 GB) and ended with no violation::
+
+    pass 0: 34,817 (33 min)      pass 5:     27 (3 min)
+    pass 1:  8,259 (41 min)      pass 6:     12 (2 min)
+    pass 2:  7,690 (23 min)      pass 7:     12 (1 min)
+    pass 3:    734 (15 min)      pass 8:      0 (5 min)
+    pass 4:    124 (8 min)
+
+It is the top's first routed database since run P9's, and the first with
+timing repair after its tree. The stage's own report, on parasitics that
+it extracts with the platform's rules (functional constraints, both
+corners in one session): setup +82.2 ps, hold -50.9 ps (TNS -1,747.1 ps,
+worst from ``sch_ready[7]`` into ``u_sched_out/g_queue[7].second_full``,
+captured at 434.5 ps), no pin over the slew, capacitance or fanout limits
+in its list, design area 83,462 um2 (54%). These are the flow's figures,
+not sign-off's.
+
+Partition
+=========
+
+``make chan-gds NUM_THREADS=5`` from 15:28 to 19:34 beside the top: the
+same figures as run P14 at every stage that its record lists (ECO:
+-7.3 ps and +2.8 ps extracted before it, 511 ties split, 19 ports
+buffered; 867 instances added, moved or changed).
+
+Top: supply pins of the port buffers; the top's ECO stage
+=========================================================
+
+The floorplan check on the routed database (``make top-final_check``)
+failed one item: 74 supply pins off their net, the VDD and VSS pins of
+the 37 port buffers that the global route inserts. That stage marks them
+dont_touch so that its repairs keep them, and ``global_connect`` (in the
+detailed route's fill step) leaves dont_touch instances as they are; a
+scratch session on the routed database confirmed it (37 of 37 port
+buffers dont_touch, 74 pins off; after lifting the mark and
+``global_connect``, none).
+
+The top now has a stage after its detailed route, as the partition has:
+``flow/rdc_top/eco.tcl`` lifts the mark, connects the supplies, sets the
+mark again, stops if any supply pin is still on no net, and writes the
+final views (database, DEF, netlist and SPEF, extracted as the detailed
+route extracts). ``rdc_top.last`` is now ``eco``, so the final check, the
+GDS, the sign-off configuration (``build/rdc_top/eco.odb``) and the own
+timing and scan scripts take its results. On run P15 (19:44 to 19:48):
+74 pins off before, none after; timing as before it (setup +82.2 ps, hold
+-50.9 ps, functional, the flow's extraction). The floorplan check then
+passes every item (utilization 54.0%, SLVT 2.1% of 83,384 cells, channels
+11.66 um, nine scan chains of 1,035 and 83 flops with none off a chain).
+The top's hold repair on the routed database is not yet part of the
+stage.
