@@ -106,8 +106,11 @@ def connect_input(iterm, net):
 # enable, placed at the partition's pin, passes the chain only in shift, so
 # that in functional mode the partition's inputs are those of the RTL (the
 # sign-off equivalence compares a hardened block's inputs) and no functional
-# register's toggling reaches the partition's chains.
-SCAN_GATE = "AND2x2_ASAP7_75t_R"
+# register's toggling reaches the partition's chains. The gate is of the
+# main (LVT) flavour, whose Liberty every stage and the flat timing read: the
+# RVT gate of runs P11 to P15 had no timing view there, so the flow left the
+# shift paths through it untimed and the flat timing stopped on it.
+SCAN_GATE = "AND2x2_ASAP7_75t_L"
 
 
 def gated(net, partition, index):

@@ -142,3 +142,62 @@ passes every item (utilization 54.0%, SLVT 2.1% of 83,384 cells, channels
 11.66 um, nine scan chains of 1,035 and 83 flops with none off a chain).
 The top's hold repair on the routed database is not yet part of the
 stage.
+
+Sign-off of run P15
+===================
+
+Partition: ``signoff run signoff/rdc_chan.toml -j 4`` (19:39 to 20:02)
+says **SIGNOFF PASS**, 28 checks passed, with the same figures as runs P8
+and P14 (setup +19.534 ps, hold +6.724 ps; the record check agrees on
+all 15 figures).
+
+Top: ``signoff run signoff/rdc_top.toml --only`` every check but DRC
+(``-j 8``, folder ``rdc_top.a``) and ``--only drc`` beside it (``-j 4``,
+folder ``rdc_top.drc``), from 19:54, on the ECO stage's database and the
+GDS streamed from it::
+
+    PASS  lock, coverage, size, design, structure, bench (16 of 16),
+          crossings, mutants
+    N/A   rebuilt, frozen; antenna (the kit has no antenna rules)
+    OPEN  equiv   3 of 8,371 registers' next states and 2 of 3,216 macro
+                  inputs differ from the synthesized netlist:
+                  u_sched_out.g_queue[14].second_q[42],
+                  u_sched_out.sch_data[686], u_sched_out.sch_data[734],
+                  u_return3.g_bank[0/1].u_ram.u_macro/wd_in[225]
+    OPEN  rtl     the same 3 registers and 2 macro inputs against the RTL
+    FAIL  gatesim 13 of 24: on the final netlist 11 of the 12 benches
+                  fail from every start (apb_core_reset passes; for
+                  example test=workload: port 0, tag 43, one data bit
+                  wrong at cycle 144); on the synthesized netlist all 12
+                  pass
+
+Run P9's 32 partition scan inputs no longer differ: the scan stage's AND
+gates in front of them (run P11) hold.
+
+The final netlist is functionally wrong
+=======================================
+
+The five points are the chains' old tails. The scan stage's chain
+listing ends chain 7 at ``u_return3/beat_data[225]``, chain 2 at
+``u_sched_out/g_queue[14].second_q[42]`` and chain 4 at
+``u_sched_out/sch_data[734]``; after the tree stage's ordering by clock
+arrival, chain 7 ends at ``u_return0/beat_data[9]``. Traced in the
+databases (a scratch odb session): on the placed database the net into
+``u_return3``'s SRAM data input 225 runs from ``beat_data[225]``'s output
+through the buffer ``wire23997`` (a repair buffer that also led on to the
+chain's tail); on the tree database ``wire23997``'s input hangs on a
+chain of rebuffers from ``u_return0/beat_data[9]``'s output. The
+ordering rewired each chain's tail by the first load on the path from the
+last flop to the tail, and where that load was a buffer shared with
+functional logic, it moved the buffer with its functional loads onto the
+new last flop. The flow is fixed in ``flow/rdc_top/cts.tcl``: the tail is
+rewired at its own pin (the scan output port, the partition's scan input
+or the scan stage's gate). Run P14's global-route database carried the
+same fault. Run P15's routed top is therefore not a candidate for
+sign-off; the top must be routed again from its tree stage.
+
+The flat timing and the top's skew script stopped on the same database:
+the 32 scan gates in front of the partitions were ``AND2x2_ASAP7_75t_R``,
+whose Liberty (the RVT ``SIMPLE`` group) neither the flow's stages nor the
+own timing read, so the flow left the shift paths through them untimed.
+The scan stage now uses ``AND2x2_ASAP7_75t_L``.

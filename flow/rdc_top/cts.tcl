@@ -70,8 +70,15 @@ proc chain_next {net} {
 }
 
 # A chain's top flops in their present order, the net that feeds the first
-# one, and the load that carries the last one's output on to the chain's
-# tail.
+# one, and the chain's tail itself (a scan output port, a partition's scan
+# input or the scan stage's gate in front of it). The tail is rewired at
+# its own pin: the load through which the last flop reached it may be a
+# buffer that also drives functional logic. Run P15's tree stage rewired
+# that load, which moved such buffers with their functional loads onto
+# the new last flop's output (sign-off's equiv found 3 registers and 2
+# SRAM data inputs changed, such as u_return3's wd_in[225], now driven
+# from u_return0's beat_data[9]; gate-level simulation failed 11 of 24
+# runs).
 proc chain_trace {block index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -83,7 +90,7 @@ proc chain_trace {block index} {
   while {1} {
     lassign [chain_next $net] kind object entry
     if {$kind eq "tail"} {
-      return [list $flops $head $entry]
+      return [list $flops $head $object]
     }
     if {$head eq ""} {
       set head [[$object findITerm SI] getNet]

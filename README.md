@@ -78,8 +78,20 @@ resistance and read hold misses that the tree stage had met, and it was
 started again with M5 clock wires. The second start ended with the same
 setup and hold -124.6 ps on the route's parasitics (the tree's branches
 come apart by about 280 ps on routed clock wires), and 368 pins over the
-slew limit; its detailed route was running at landing (run P14's
-record). Revision B exists as an RTL patch with its own bench;
+slew limit (run P14's record). Run P15 rebuilt both levels again and
+routed the top with no detailed-route violation (the flow's extraction:
+setup +82.2 ps, hold -50.9 ps); a new ECO stage of the top connects the
+port buffers' supply pins, which the detailed route had left on no net,
+and the top's floorplan check then passes. Its sign-off run found the
+final netlist functionally wrong: the tree stage's scan-chain ordering had
+rewired each chain's tail through a buffer shared with functional logic,
+so 3 registers and 2 SRAM data inputs differ from the synthesized netlist
+and 11 of the 12 benches fail on the final netlist. The flow now rewires
+the tail at its own pin, and the scan stage's gates in front of the
+partitions are of the flavour whose timing view the flow reads (run
+P15's record); the top must be routed again from its tree stage. The
+partition signed off again on run P15 (SIGNOFF PASS, 28 checks).
+Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
 
