@@ -171,8 +171,34 @@ GDS streamed from it::
                   wrong at cycle 144); on the synthesized netlist all 12
                   pass
 
+    FAIL  power   the workload fails on the final netlist (gatesim)
+    OPEN  ir      the same: no drop figure
+    PASS  placement (4 of 4), grid (7 of 7: the ECO stage's supply
+          connection holds), lvs (7 of 7, by metal trace), macros (11 of
+          11), parasitics, corners
+    OPEN  slack   35 of 42: setup -250.4 ps at SS (u_return2/stage3_sector
+                  into u_return3/g_entry[8].staged[1]; 1,293 of 20,034
+                  endpoints); hold -167.0 ps at FF, -150.3 ps at TT,
+                  -123.4 ps at SS (u_return1/record_tag[77] into
+                  u_xbar/g_port[1].hold_tag[37]; 477 endpoints at FF),
+                  the same in shift mode
+    OPEN  electrical  0 of 13: 1,787 pins over the 320 ps slew limit at SS
+                  (worst 871 ps at u_return2/record_sector/D), 749 at TT,
+                  619 at FF; 5 pins over the capacitance limit (worst
+                  60.3 fF against 46.08)
+
 Run P9's 32 partition scan inputs no longer differ: the scan stage's AND
-gates in front of them (run P11) hold.
+gates in front of them (run P11) hold. The partition check ``levels``
+(``--only levels``, folder ``rdc_top.levels``) passes: the partition's
+own run of this session judged the GDS that the top merges.
+
+The worst hold path is the one that run P14's global route showed, and
+the route moves its capture clock as the measurement above found. Setup
+reads 332 ps worse at sign-off than on the flow's own extraction
+(+82.2 ps), and the flow listed no slew miss where sign-off lists 1,787:
+the flow's extraction after the detailed route takes the vias as ideal
+(the platform's via resistances are set only in the partition's ECO
+script), which is the first thing to compare on the next routed top.
 
 The final netlist is functionally wrong
 =======================================
@@ -201,3 +227,19 @@ the 32 scan gates in front of the partitions were ``AND2x2_ASAP7_75t_R``,
 whose Liberty (the RVT ``SIMPLE`` group) neither the flow's stages nor the
 own timing read, so the flow left the shift paths through them untimed.
 The scan stage now uses ``AND2x2_ASAP7_75t_L``.
+
+The fix, checked on a tree stage built again
+============================================
+
+Both fixes (the chain's tail at its own pin; the LVT scan gate) were run
+from the scan stage to the tree stage in a second build folder
+(``make top-cts BUILD_DIR=<second folder> CHAN_VIEW_SOURCE=delivered``,
+20:15 to 20:50). The tree stage's figures: setup -1.6 ps and hold +6.6 ps
+on its estimates, design area 81,728 um2; 493 chain link buffers removed.
+Sign-off's equivalence check (``signoff run --only equiv`` with a scratch
+copy of the top's configuration that names this tree database, its nets
+renamed apart from its instances as the detailed route does) passes 6 of
+6 items, where run P15's routed database failed 2 (3 registers and 2
+macro inputs). The global route of this second build (run P16) started
+at 20:59 and will not reach its detailed route before the end of this
+session.

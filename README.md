@@ -108,13 +108,13 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -388.6 ps at sign-off and flat (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again) | P9, P10, P11, P13, P14 |
-| Hold, rdc_top | >= 0 | -295.5 ps at sign-off (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free) | P9, P10, P13, P14 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again) | P9, P10, P11, P13, P14, P15 |
+| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free) | P9, P10, P13, P14, P15 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
-| Detailed-route violations, rdc_top | 0 | 0 (sign-off routing check passes) | P9 |
-| Pin slew, rdc_top | <= 0.32 ns | 1.745 ns worst, 1,007 pins over (crossbar outputs routed around the partitions) (P9); 642 misses repaired at global route (P11, flow) | P9, P11 |
+| Detailed-route violations, rdc_top | 0 | 0 (P15, flow's detailed route; P9: sign-off routing check passes) | P9, P15 |
+| Pin slew, rdc_top | <= 0.32 ns | 0.871 ns worst, 1,787 pins over at SS (P15 sign-off); 1.745 ns worst, 1,007 pins over (crossbar outputs routed around the partitions) (P9); 642 misses repaired at global route (P11, flow) | P9, P11, P15 |
 | Clock skew at port registers, rdc_top | <= 62.5 ps | 276 ps (slow corner) (P9); two-tap tree: register groups 546 to 589 ps after the tree stage (P13 trial, placement parasitics) | P9, P13 |
 | Detailed-route violations, rdc_chan | 0 | 0 (ECO reroute) | P8 |
 | Pin slew, rdc_chan | <= 0.32 ns | 0.2956 ns worst (SS) | P8 |
