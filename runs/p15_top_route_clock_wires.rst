@@ -243,3 +243,22 @@ renamed apart from its instances as the detailed route does) passes 6 of
 macro inputs). The global route of this second build (run P16) started
 at 20:59 and will not reach its detailed route before the end of this
 session.
+
+Own checks on run P15's final files
+===================================
+
+``make -k timing scan NUM_THREADS=2`` (20:10 to 21:04):
+
+- Partition scan shift (Verilator, zero delay): eight chains of 640 and
+  641 flops, 0 errors (SCAN PASS).
+- Partition skew script, slow corner: FAIL, registers 287.8 to 365.7 ps
+  (spread 77.9 ps against 62.5) and the register files' clock pins 256.9
+  to 381.0 ps, up to 66.7 ps from the register mean (limit 30 ps).
+  Sign-off's port-register skew, which counts only the port registers, is
+  51.4 ps on the same partition. At the typical and fast corners the
+  register spread is within the limit (50.8 and 46.0 ps) and the runs fail
+  on the register files' clock pins alone. This miss was not listed
+  before.
+- Flat timing (four runs), the top's and the flat skew runs and the top's
+  scan shift: stopped, each on the 32 ``AND2x2_ASAP7_75t_R`` scan gates,
+  for which they read no timing view or model (see above).

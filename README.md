@@ -90,7 +90,13 @@ and 11 of the 12 benches fail on the final netlist. The flow now rewires
 the tail at its own pin, and the scan stage's gates in front of the
 partitions are of the flavour whose timing view the flow reads (run
 P15's record); the top must be routed again from its tree stage. The
-partition signed off again on run P15 (SIGNOFF PASS, 28 checks).
+partition signed off again on run P15 (SIGNOFF PASS, 28 checks). Own
+checks on run P15's final files (`make -k timing scan`): the partition's
+eight chains shift; the partition's skew script fails (77.9 ps across all
+registers against 62.5, and its register files' clock pins up to 67 ps
+from the register mean, where sign-off's port-register skew is 51.4 ps);
+the flat timing, the top's skew and the top's scan shift stopped on the
+RVT scan gates, which have no view there (fixed for the next run).
 Revision B exists as an RTL patch with its own bench;
 its ECO on a routed database is not done. The open items stand in
 `signoff/pending`.
@@ -173,6 +179,7 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 | `make signoff` | every level through the flow to GDS, the floorplan checks of the routed levels, `make chan-views-check`, the whole sign-off run of each level, then `make own-checks` |
 | `make chan-views-check` | the partition views written from its last stage against the delivered ones in `views/` |
 | `make -j 2 chan-gds top-gds CHAN_VIEW_SOURCE=delivered` | both levels side by side on a clean machine, the top against the delivered partition views |
+| `make timing-clock-route` | the top's register clock arrivals on the tree stage's estimate against a global route of the tree database (a measurement) |
 | `make own-checks` | four-state simulation, floorplan check self-tests, flat timing and skew (`make timing`), scan shift of the final netlists (`make scan`) |
 
 Results go to `build/`, which is not committed. Each flow stage reruns when the
