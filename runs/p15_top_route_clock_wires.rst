@@ -182,6 +182,11 @@ GDS streamed from it::
                   -123.4 ps at SS (u_return1/record_tag[77] into
                   u_xbar/g_port[1].hold_tag[37]; 477 endpoints at FF),
                   the same in shift mode
+    PASS  exceptions (3 of 3), constrained (19 of 19), sdc (23 of 23)
+    OPEN  clocks  11 of 16: port-register skew 101.8 ps at SS (315 of
+                  4,050 port registers over 62.5 ps), 108.9 ps at TT,
+                  117.2 ps at FF; clock slew 150.8 ps at TT (167 pins over
+                  60 ps)
     OPEN  electrical  0 of 13: 1,787 pins over the 320 ps slew limit at SS
                   (worst 871 ps at u_return2/record_sector/D), 749 at TT,
                   619 at FF; 5 pins over the capacitance limit (worst

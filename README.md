@@ -121,7 +121,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
 | Detailed-route violations, rdc_top | 0 | 0 (P15, flow's detailed route; P9: sign-off routing check passes) | P9, P15 |
 | Pin slew, rdc_top | <= 0.32 ns | 0.871 ns worst, 1,787 pins over at SS (P15 sign-off); 1.745 ns worst, 1,007 pins over (crossbar outputs routed around the partitions) (P9); 642 misses repaired at global route (P11, flow) | P9, P11, P15 |
-| Clock skew at port registers, rdc_top | <= 62.5 ps | 276 ps (slow corner) (P9); two-tap tree: register groups 546 to 589 ps after the tree stage (P13 trial, placement parasitics) | P9, P13 |
+| Clock skew at port registers, rdc_top | <= 62.5 ps | 101.8 ps (slow corner, P15 sign-off; 315 of 4,050 port registers over); 276 ps (slow corner) (P9); two-tap tree: register groups 546 to 589 ps after the tree stage (P13 trial, placement parasitics) | P9, P13, P15 |
 | Detailed-route violations, rdc_chan | 0 | 0 (ECO reroute) | P8 |
 | Pin slew, rdc_chan | <= 0.32 ns | 0.2956 ns worst (SS) | P8 |
 | Port buffers, rdc_chan | every port | every port buffered | P8 |
