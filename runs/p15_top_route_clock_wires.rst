@@ -187,10 +187,20 @@ GDS streamed from it::
                   4,050 port registers over 62.5 ps), 108.9 ps at TT,
                   117.2 ps at FF; clock slew 150.8 ps at TT (167 pins over
                   60 ps)
+    PASS  routing (5 of 5), goals (5 of 5); N/A faults (none listed)
     OPEN  electrical  0 of 13: 1,787 pins over the 320 ps slew limit at SS
                   (worst 871 ps at u_return2/record_sector/D), 749 at TT,
                   619 at FF; 5 pins over the capacitance limit (worst
                   60.3 fF against 46.08)
+
+The first run's verdict: SIGNOFF FAIL, 19 passed; failed gatesim and
+power; open equiv, rtl, ir, slack, clocks and electrical. The DRC run
+beside it (19:54 to 21:25) passes the deck on its 320 sampled windows of
+the die's 1,596 (132,999 markers lie in 17 rules that stock blocks break
+too, which the command does not judge); its only failure is the stale
+pending row, which is removed. This is the top's first DRC run to its
+end. With ``levels`` in a third folder, every check of the top has run on
+run P15's layout, in three runs rather than one.
 
 Run P9's 32 partition scan inputs no longer differ: the scan stage's AND
 gates in front of them (run P11) hold. The partition check ``levels``
@@ -267,3 +277,20 @@ Own checks on run P15's final files
 - Flat timing (four runs), the top's and the flat skew runs and the top's
   scan shift: stopped, each on the 32 ``AND2x2_ASAP7_75t_R`` scan gates,
   for which they read no timing view or model (see above).
+
+Trial: hold repair on the routed top with sign-off's parasitics
+===============================================================
+
+A scratch session (outside the flow) read run P15's routed database with
+the parasitics that the sign-off run extracted (one SPEF per corner, read
+with ``read_spef -corner``). It reads setup -250.4 ps and hold -167.0 ps,
+sign-off's own figures to the tenth of a picosecond, so sign-off's
+extraction (via resistances set on the cut layers) is what the flow's
+reports lack. ``repair_timing -hold -hold_margin 10 -setup_margin 0``
+then found 954 endpoints and took hold to +10.0 ps (TNS 0) in two
+minutes, with setup unchanged at -250.4 ps. The repair reported 132
+hold buffers while the database gained 945 instances; the difference was
+not traced. The repair is therefore cheap on the routed
+database; the cost of a top ECO is its reroute. Nothing of this is in the
+flow yet: the top's ECO stage is the place for it, with the extraction
+that sign-off uses.

@@ -138,7 +138,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
 | Synthesized logic cells | at most 1.5 x planned (72,000 and 45,000) | 45,426 and about 40,900 | P3 |
 | Static IR drop | 0.8% partition, 1.7% top | 0.70% rdc_chan (VSS; VDD 0.66%) (P8); rdc_top VDD 1.70% (1.7004%, a miss), VSS 20.99% on the rails along the partitions' south and north edges, which had no via stack (P9; grid fixed, not yet measured) | P8, P9 |
-| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean; DRC not finished (260 of 320 windows ended; an own reading of their marker files finds every marker in a rule that the command does not judge, or outside its window) (P9) | P6, P9 |
+| DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean and DRC clean on the command's 320 sampled windows (P15; its first DRC run to the end); P9's DRC did not finish | P6, P9, P15 |
 | Scan shift, final netlist | every chain | rdc_top: 9 chains pass (P9's netlists, zero delay) | P9 |
 | Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done; revision A's netlist has nets at the cap's three insertion points in the match unit (probe) | P14 |
 
