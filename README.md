@@ -86,7 +86,12 @@ and the top's floorplan check then passes. Its sign-off run found the
 final netlist functionally wrong: the tree stage's scan-chain ordering had
 rewired each chain's tail through a buffer shared with functional logic,
 so 3 registers and 2 SRAM data inputs differ from the synthesized netlist
-and 11 of the 12 benches fail on the final netlist. The flow now rewires
+and 11 of the 12 benches fail on the final netlist. The rest of that
+run (every check, in three folders): setup -250.4 ps, hold -167.0 ps,
+port-register skew 101.8 ps and 1,787 slew misses are open; DRC passes on
+its 320 sampled windows (the top's first DRC run to its end), and grid,
+LVS, routing, placement, macros, structure, crossings, the bench and the
+constraint checks pass. The flow now rewires
 the tail at its own pin, and the scan stage's gates in front of the
 partitions are of the flavour whose timing view the flow reads (run
 P15's record); the top must be routed again from its tree stage. The
