@@ -49,6 +49,8 @@ P14    rdc_top, clean rebuild       global rt   -28.9     -215.6     -124.6  0  
 P15    rdc_top, rebuilt again       CTS         +1.1      0.0        +6.6    n/a       n/a    81,728
 P15    rdc_top, rebuilt again       global rt   -28.9     -215.6     -124.6  0         n/a    83,462
 P15    rdc_top, flow's extraction   detail rt   +82.2     0.0        -50.9   n/a       0      83,462
+P15    rdc_chan, rebuilt again      sign-off    +19.5     0.0        +6.7    n/a       0      8,603
+P15    rdc_top, routed              sign-off    -250.4    -157,600   -167.0  n/a       0      83,462
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
