@@ -1,25 +1,275 @@
 # ============================================================
 # eco.tcl : the top's scripted stage on the routed database
 # ============================================================
-# Runs after the top's detailed route, on the filled database.
+# Runs after the top's detailed route, on the filled database. It mends
+# what sign-off of the routed top found and the earlier stages could not
+# see (run P15: setup -250.4 ps at SS, hold -167.0 ps at FF, 1,787 pins
+# over the slew limit):
+#   - timing is read on parasitics extracted with the platform's via
+#     resistances, which the tech LEF leaves out (the detailed route's own
+#     extraction read +82.2 ps of setup on run P15);
+#   - slew and capacitance, then setup by sizing, then hold, are repaired
+#     on them;
+#   - only the nets whose pins changed or moved are routed again: the
+#     top's full detailed route takes over two hours, so the partition's
+#     ECO (eco.tcl), which routes every net again, is not followed here.
+#     Unchanged cells are locked while the new and resized ones are
+#     legalised;
+#   - fill, and the supplies of dont_touch cells (below).
+#
+# The repairs and the reroute run only with ECO_REPAIR = 1. On run P15's
+# routed top (a scratch trial of this script) they took setup from -250.4
+# to -46.0 ps and hold from -163.9 to +10.0 ps (2,898 hold buffers, 1,140
+# slew buffers, 5,330 cells added, resized or moved, 10,565 nets to route
+# again); the incremental global route then took about 50 minutes and the
+# detailed route after it has not yet run to its end (a first start
+# stopped on a deprecated router option, a second was stopped to free the
+# machine). Until it has, the stage runs with ECO_REPAIR = 0 and does
+# the extraction and the supply fix alone (runs/p16_top_first_full_pass.rst).
 #
 # Supply pins of dont_touch cells: the global route marks the port
 # buffers dont_touch so that its repairs keep them, and global_connect
 # leaves dont_touch instances as they are. Run P15's routed database held
-# the 37 port buffers with their 74 supply pins on no net (the floorplan
-# check's 'supplies connected'); the detailed route's global_connect had
-# passed them over. Here the mark is lifted for the connection and set
-# again. The cells' rails already lie on the rows' rails, so no wire
-# changes.
-#
-# The top's hold repair on the routed database is not part of this stage
-# yet (runs/p15_top_route_clock_wires.rst).
+# the 37 port buffers with their 74 supply pins on no net. Here the mark is
+# lifted for the connection and set again.
 
 source [file dirname [info script]]/../open.tcl
 set ::clock_tree_built 1
 open_stage 1
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set out_dir [file dirname $::env(OUT)]
+set base    [file rootname $::env(OUT)]
+set top_layer $::env(TOP_LAYER)
 
+# ------------------------------------------------------------
+# Extraction with via resistance
+# ------------------------------------------------------------
+# The same procedures as the partition's ECO stage (eco.tcl); they move to
+# a shared file when that stage is next changed, since an edit there
+# reruns the signed-off partition's ECO.
+proc set_via_resistance {tech rc_file} {
+  set file [open $rc_file]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+      set layer [$tech findLayer $via]
+      if {$layer eq "NULL"} {
+        error "via layer $via of $rc_file is not in the technology"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr count
+    }
+  }
+  close $file
+  if {$count == 0} {
+    error "no via resistance in $rc_file"
+  }
+  puts "via resistances set: $count layers"
+}
+
+proc extract {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc timing_summary {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+
+set_via_resistance $tech $platform_dir/setRC.tcl
+extract ${base}_routed.spef
+timing_summary "routed, extracted with via resistance"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_before_checks.rpt
+
+# ------------------------------------------------------------
+# Snapshots: placement, and each net's pins
+# ------------------------------------------------------------
+proc placement_of {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $places
+}
+
+proc pins_of {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc repair_and_route {} {
+  global block out_dir top_layer
+  remove_fillers
+  set places_before [placement_of $block]
+  set pins_before   [pins_of $block]
+
+  # The global router takes the layer above the top layer at no capacity,
+  # as in the global route stage (flow/rdc_top/global_route.tcl).
+  set above M[expr {[string range $top_layer 1 end] + 1}]
+  set_routing_layers -signal M2-$above -clock M4-$above
+  set_global_routing_layer_adjustment M2-$above 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  foreach {layer value} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $value
+  }
+  set_global_routing_layer_adjustment $above 1.0
+  global_route -start_incremental
+
+  # ------------------------------------------------------------
+  # Repairs
+  # ------------------------------------------------------------
+  # Setup is repaired with the test ports held at their functional values,
+  # hold with them free, so that the shift links into the partitions get
+  # their buffers too (as in the global route stage). The port buffers are
+  # free while hold is repaired: it stops with RSZ-3009 on a port whose only
+  # load is a dont_touch buffer (run P11).
+  set port_buffers [get_cells -quiet port_buffer*]
+  set test_pins [concat [get_ports {scan_en test_mode}] [get_pins -quiet {u_chan*/scan_in[*]}]]
+
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100
+  # Sizing left 21 endpoints short in run P15's trial (-49.5 ps, into the
+  # partitions' ports); a second pass may buffer them.
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning -repair_tns 100
+  timing_summary "after slew and setup repair"
+
+  unset_case_analysis $test_pins
+  if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
+  set_case_analysis 0 $test_pins
+  timing_summary "after hold repair"
+
+  # ------------------------------------------------------------
+  # Legalisation of the new and resized cells
+  # ------------------------------------------------------------
+  # Unchanged cells are locked first, so that only new and resized cells
+  # move. Where they find no room among locked cells (run P15's trial: 304 of
+  # 5,183 after 2,896 hold buffers, in the crossbar and the return engines),
+  # every cell is freed and legalised again; the cells that move then have
+  # their nets routed again below. The displacement allowed is the tree
+  # stage's: with the placer's default, 3 of 87,420 cells found no site in
+  # the same trial.
+  set places_repaired [placement_of $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] &&
+        [dict get $places_before $name] eq [dict get $places_repaired $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "legalisation among locked cells failed ($message); legalised again with every cell free"
+    detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  }
+  check_placement -verbose
+
+  # ------------------------------------------------------------
+  # Wires of the changed nets
+  # ------------------------------------------------------------
+  # A net is routed again when it is new, its pins changed, or one of its
+  # instances is new, resized or moved.
+  set places_after [placement_of $block]
+  set pins_after   [pins_of $block]
+  set changed_insts {}
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      lappend changed_insts $name
+    }
+  }
+  set dirty [dict create]
+  foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        dict set dirty [$net getName] 1
+      }
+    }
+  }
+  dict for {name terms} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+      dict set dirty $name 1
+    }
+  }
+  set wires 0
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts "instances added, moved or changed: [llength $changed_insts]; nets to route again: [dict size $dirty]; wires removed: $wires"
+  # Overflow passes are capped (ROUTE_ITERATIONS). On run P15's trial the
+  # incremental route of 10,565 nets took about 50 minutes in maze routing
+  # with the router's default of 50 passes and ended with congestion; with 5
+  # it was still maze routing after 20 minutes when it was stopped.
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS)
+
+  # The detailed router keeps the top layer of the stage settings.
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_thread_count $::env(NUM_THREADS)
+  detailed_route \
+    -output_drc $out_dir/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+
+  # ------------------------------------------------------------
+  # Fill
+  # ------------------------------------------------------------
+  # Fill and net names as in detail_route.tcl (the same lines; they move to a
+  # shared file when that stage is next changed, since an edit reruns it).
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  check_placement -verbose
+}
+
+if {$::env(ECO_REPAIR)} {
+  repair_and_route
+} else {
+  puts "repairs and reroute: skipped (ECO_REPAIR = 0)"
+}
+
+# ------------------------------------------------------------
+# Supplies of dont_touch cells, and net names
+# ------------------------------------------------------------
 proc supply_pins_off {block} {
   set off {}
   foreach inst [$block getInsts] {
@@ -50,18 +300,26 @@ if {[llength $off]} {
   error "supply pins left on no net: [lrange $off 0 9]"
 }
 
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # ------------------------------------------------------------
-# Final views, as the detailed route writes them
+# Final views
 # ------------------------------------------------------------
-set base [file rootname $::env(OUT)]
 write_db      $::env(OUT)
 write_def     $base.def
 write_verilog $base.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef    $base.spef
+extract       $base.spef
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
+timing_summary "after the ECO, extracted with via resistance"
 report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay min -fields {fanout capacitance slew} -digits 1
