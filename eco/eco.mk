@@ -45,3 +45,33 @@ formal-b: rtl-b
 FORCE:
 
 .PHONY: rtl-b formal-b FORCE
+
+# ------------------------------------------------------------
+# Revision B netlist and the ECO's rehearsal
+# ------------------------------------------------------------
+# Revision B is synthesized with revision A's script and settings. The
+# rehearsal adds the cap to revision A's synthesized netlist and compares
+# every register with revision B's netlist over random cycles.
+REV_B_RTL := $(addprefix $(REV_B_DIR)/,$(sort $(wildcard rtl/*.sv)))
+
+$(REV_B_RTL): $(REV_B_DIR)/rtl.log ;
+
+$(eval $(call stage,rdc_chan_b,synth,$(REV_B_DIR)/flow/rdc_chan/synth.v,\
+  $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/libraries.tcl $(REV_B_RTL),\
+  DESIGN=rdc_chan OUT_DIR=$(REV_B_DIR)/flow/rdc_chan RTL_FILES="$(REV_B_RTL)" $(rdc_chan.synth),\
+  sh -c 'mkdir -p $(REV_B_DIR)/flow/rdc_chan && exec $(YOSYS) $(FLOW_DIR)/synth.tcl'))
+
+define netlist_dump
+$(1): $(2) $(ECO_DIR)/netlist_dump.py $(FLOW_DIR)/stage.py
+	@mkdir -p $$(@D)
+	env NETLIST=$(2) TOP=rdc_chan OUT=$$@ $(PYTHON_STAGE) $(ECO_DIR)/netlist_dump.py > $$@.log 2>&1
+endef
+
+$(eval $(call netlist_dump,$(REV_B_DIR)/rehearsal/revision_a.json,$(BUILD_DIR)/rdc_chan/synth.v))
+$(eval $(call netlist_dump,$(REV_B_DIR)/rehearsal/revision_b.json,$(REV_B_DIR)/flow/rdc_chan/synth.v))
+
+eco-b-rehearsal: $(REV_B_DIR)/rehearsal/revision_a.json $(REV_B_DIR)/rehearsal/revision_b.json
+	$(PYTHON_EXE) $(ECO_DIR)/waiter_cap.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $^ \
+	  $(REV_B_DIR)/rehearsal/report.txt
+
+.PHONY: eco-b-rehearsal
