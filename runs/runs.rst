@@ -51,6 +51,10 @@ P15    rdc_top, rebuilt again       global rt   -28.9     -215.6     -124.6  0  
 P15    rdc_top, flow's extraction   detail rt   +82.2     0.0        -50.9   n/a       0      83,462
 P15    rdc_chan, rebuilt again      sign-off    +19.5     0.0        +6.7    n/a       0      8,603
 P15    rdc_top, routed              sign-off    -250.4    -157,600   -167.0  n/a       0      83,462
+P16    rdc_top, chain tail fix      CTS         -1.6      n/a        +6.6    n/a       n/a    81,728
+P16    rdc_top, chain tail fix      global rt   -118.0    n/a        -91.1   0         n/a    83,490
+P16    rdc_top, chain tail fix      detail rt   n/a       n/a        n/a     n/a       7,723  lost
+E1     rdc_chan_b, cap as gates     rehearsal   n/a       n/a        n/a     n/a       n/a    439 (cells)
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -63,4 +67,6 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p11_top_signoff_and_scan_gates.rst`` (P9's sign-off run and flat timing, the scan gates, P10's detailed route, P11),
 ``p13_crossbar_fences_and_clock_taps.rst`` (P11's global route, the crossbar fences of P12 and P13, the grid along the partitions, the clock taps),
 ``p14_rebuild_from_clean.rst`` (P14: both levels from an empty build folder, the top's hold repair at global route),
-``p15_top_route_clock_wires.rst`` (P15: both levels again, the top's detailed route and ECO stage, its clock on routed wires).
+``p15_top_route_clock_wires.rst`` (P15: both levels again, the top's detailed route and ECO stage, its clock on routed wires),
+``p16_top_first_full_pass.rst`` (P16: the top with the chain and scan-gate fixes, lost in its detailed route),
+``e1_revision_b_gates.rst`` (E1: revision B's cap as gates on revision A, rehearsed on the synthesized netlists).
