@@ -57,11 +57,12 @@ In the second form each register differs in one or two cycles of 2,048.
 A scratch version of it (about 260 cells, 1,024 cycles) failed in two
 cycles, and in each of them flipping the net of ``earlier_same[2][0]`` or
 ``earlier_same[2][1]`` alone corrected every register, so the remaining
-misses lie in loads of those terms that also carry a merged outcome. One
-such case is the allocator, which selects its grant by the four
-``want_new`` bits together: 17 of the 72 products of two to four lookups'
-``want_new`` (or their complements) are nets of revision A, and the second
-form rebuilds products of one lookup only. The rest is not traced.
+misses lie in loads of those terms that also carry a merged outcome.
+The allocator selects its grant by the four ``want_new`` bits together, and
+17 of the 72 products of two to four lookups' ``want_new`` (or their
+complements) are nets of revision A. Rebuilding those products as well (a
+trial, not kept) left the misses as they were (223, 339 and 312
+registers), so they are not the cause. The rest is not traced.
 
 Cap logic on its own
 ====================
