@@ -88,7 +88,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - medium
      - The channel is 30 um wide (about 1,925 tracks) and kept for pin escape. The engine and registers moved to the row along the south edge. The pair spans 96.5 um.
      - Top global route with no overflow, with its congestion map in ``runs/``
-     - passes at global route: run P10's global route (the top rebuilt against the signed-off partition views) ended with no overflow on any layer, its congestion map is ``runs/img/rdc_top_congestion.png``; the staging channels and the channels between partitions are kept free of cells (P3, P8). Run P9's route of P8's tree overflowed 70; its detailed route ended with no violations after nine passes and the sign-off routing check passes on it (run P9's sign-off). The crossbar's outputs, which the plan runs north over the partitions on M7, are mostly routed through the channels between partitions instead (runs/p11_top_signoff_and_scan_gates.rst). Run P11's global route ended with no overflow after 14 minutes; fencing the crossbar's output registers in the row under each partition (run P12) left 205,796 overflow after two passes in a scratch route, over the staging RAMs, so only the client output registers are fenced, above their partitions (run P13; runs/p13_crossbar_fences_and_clock_taps.rst)
+     - passes at global route: run P10's global route (the top rebuilt against the signed-off partition views) ended with no overflow on any layer, its congestion map is ``runs/img/rdc_top_congestion.png``; the staging channels and the channels between partitions are kept free of cells (P3, P8). Run P9's route of P8's tree overflowed 70; its detailed route ended with no violations after nine passes and the sign-off routing check passes on it (run P9's sign-off). The crossbar's outputs, which the plan runs north over the partitions on M7, are mostly routed through the channels between partitions instead (run P11's record). Run P11's global route ended with no overflow after 14 minutes; fencing the crossbar's output registers in the row under each partition (run P12) left 205,796 overflow after two passes in a scratch route, over the staging RAMs, so only the client output registers are fenced, above their partitions (run P13's record)
    * - S1
      - Evenly spread traffic whose channels return beats in step over ports 0, 1, 2 and 3. Each cycle's beats want one port, and a beat that loses can be read again only at an edge of its SRAM's parity, so the return rate can halve.
      - medium

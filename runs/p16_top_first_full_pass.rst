@@ -53,6 +53,35 @@ estimates -39.9 ps before its repair and -26.3 ps after (102 buffers);
 -91.1 ps on the route's parasitics with the test ports free (run P15:
 -124.6 ps). Design area 83,490 um2 (54%).
 
+ECO stage, tried on run P15's routed top
+========================================
+
+The ECO stage (``flow/rdc_top/eco.tcl``) was tried in scratch sessions on
+run P15's routed database while run P16 routed. Its extraction with the
+via resistances that sign-off sets reads setup -250.4 ps and hold
+-163.9 ps (sign-off: -250.4 and -167.0). With ``ECO_REPAIR = 1``:
+
+=======================================  ==================================
+Step                                     Result
+=======================================  ==================================
+Slew and capacitance repair              1,140 buffers, setup -213.5 ps
+Setup repair by sizing                   -49.5 ps (21 endpoints left)
+Setup repair by buffering                -46.0 ps (about 5 minutes)
+Hold repair, test ports free             +10.0 ps (2,898 buffers)
+Legalisation                             5,330 cells, at most 104.9 um
+Nets to route again                      10,565
+Incremental global route                 about 50 minutes (50 iterations,
+                                         ended with congestion); over 20
+                                         minutes with 5 iterations
+=======================================  ==================================
+
+The detailed route after it did not run to its end: a first start stopped
+on a deprecated router option (fixed), and a second, on two threads, was
+still in its incremental global route when the machine was replaced. So
+the stage runs with ``ECO_REPAIR = 0`` and does the extraction and the
+supply fix alone; on run P15 that took the supply pins left on no net from
+74 to 0.
+
 Detailed route and end of the run
 =================================
 

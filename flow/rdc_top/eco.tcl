@@ -25,7 +25,7 @@
 # detailed route after it has not yet run to its end (a first start
 # stopped on a deprecated router option, a second was stopped to free the
 # machine). Until it has, the stage runs with ECO_REPAIR = 0 and does
-# the extraction and the supply fix alone (runs/p16_top_first_full_pass.rst).
+# the extraction and the supply fix alone (run P16's record).
 #
 # Supply pins of dont_touch cells: the global route marks the port
 # buffers dont_touch so that its repairs keep them, and global_connect
