@@ -182,7 +182,6 @@ class Patch:
             self.moves.append((register, "D", old, new))
 
         # cap decodes
-        no_cap = self.cell("AND4x1_ASAP7_75t_L", {"A": cap_n[0], "B": cap_n[1], "C": cap_n[2], "D": cap_n[3]})
         cap_one = self.cell("AND4x1_ASAP7_75t_L", {"A": cap[0], "B": cap_n[1], "C": cap_n[2], "D": cap_n[3]})
         low_odd = self.cell("XOR2x2_ASAP7_75t_L", {"A": cap[0], "B": cap[1]})
         low_any = self.cell("OR2x2_ASAP7_75t_L", {"A": cap[0], "B": cap[1]})
@@ -193,41 +192,39 @@ class Patch:
         self.pending_replace = []
 
         # open entry, one lookup at a time
-        # T = view_total + ~cap + rank: position < cap when T < 15, and
-        # position <= cap when T < 16.
+        # position = view_total + rank wraps at 32, as in the RTL. Against
+        # the cap, position < cap when p[4] is low and p[3:0] + ~cap + 1
+        # has no carry out, and position <= cap when p[3:0] + ~cap has none.
+        cap_set = self.cell("OR4x1_ASAP7_75t_L", {"A": cap[0], "B": cap[1], "C": cap[2], "D": cap[3]})
         for q in range(NUM_PORTS):
             others = [r for r in range(NUM_PORTS) if r != q]
-            earlier = [terms["earlier_same"][q][r] for r in others]
+            earlier = [self.source(terms["earlier_same"][q][r], True, f"earlier_same[{q}][{r}]") for r in others]
             total = [self.flop_values[self.registers.flop("view_total", q * 5 + bit)] for bit in range(5)]
-            total_n = [self.source(~value & mask, True, f"~view_total[{q}]") for value in total[:4]]
-            total_4 = self.source(total[4], True, f"view_total[{q}][4]")
-            first_n = self.source(earlier[0], False, f"~earlier_same[{q}][{others[0]}]")
-            first = self.source(earlier[0], True, f"earlier_same[{q}][{others[0]}]")
-            second = self.source(earlier[1], True, f"earlier_same[{q}][{others[1]}]")
-            third = self.source(earlier[2], True, f"earlier_same[{q}][{others[2]}]")
+            total_n = [self.source(~value & mask, True, f"~view_total[{q}][{bit}]") for bit, value in enumerate(total)]
+            total_p = {bit: self.source(total[bit], True, f"view_total[{q}][{bit}]") for bit in (2, 3)}
 
-            sum_0, carry_1a = self.cell("FAx1_ASAP7_75t_L", {"A": total_n[0], "B": cap[0], "CI": first_n},
-                                        ("SN", "CON"))
-            total_bit_0_n, carry_1b_n = self.cell("FAx1_ASAP7_75t_L", {"A": sum_0, "B": second, "CI": third},
-                                                  ("SN", "CON"))
-            sum_1, carry_2a = self.cell("FAx1_ASAP7_75t_L", {"A": total_n[1], "B": cap[1], "CI": carry_1b_n},
-                                        ("SN", "CON"))
-            total_bit_1_n = self.cell("XNOR2x2_ASAP7_75t_L", {"A": sum_1, "B": carry_1a})
-            carry_2b_n = self.cell("NAND2x1_ASAP7_75t_L", {"A": sum_1, "B": carry_1a})
-            sum_2, carry_3a = self.cell("FAx1_ASAP7_75t_L", {"A": total_n[2], "B": cap[2], "CI": carry_2b_n},
-                                        ("SN", "CON"))
-            total_bit_2_n = self.cell("XNOR2x2_ASAP7_75t_L", {"A": sum_2, "B": carry_2a})
-            carry_3b_n = self.cell("NAND2x1_ASAP7_75t_L", {"A": sum_2, "B": carry_2a})
-            sum_3, carry_4a = self.cell("FAx1_ASAP7_75t_L", {"A": total_n[3], "B": cap[3], "CI": carry_3b_n},
-                                        ("SN", "CON"))
-            total_bit_3_n = self.cell("XNOR2x2_ASAP7_75t_L", {"A": sum_3, "B": carry_3a})
-            below_16 = self.cell("AOI211x1_ASAP7_75t_L", {"A1": sum_3, "A2": carry_3a, "B": carry_4a, "C": total_4})
-            not_15 = self.cell("OR4x1_ASAP7_75t_L", {"A": total_bit_0_n, "B": total_bit_1_n,
-                                                     "C": total_bit_2_n, "D": total_bit_3_n})
-            cap_open = self.cell("AO21x1_ASAP7_75t_L", {"A1": below_16, "A2": not_15, "B": no_cap})
-            cap_full = self.cell("AOI21x1_ASAP7_75t_L", {"A1": below_16, "A2": not_15, "B": no_cap})
-            first_of_address = self.cell("NOR3x1_ASAP7_75t_L", {"A": first, "B": second, "C": third})
-            cap_turn = self.cell("OR3x1_ASAP7_75t_L", {"A": no_cap, "B": first_of_address, "C": below_16})
+            rank_0_n, rank_1_n = self.cell("FAx1_ASAP7_75t_L", {"A": earlier[0], "B": earlier[1], "CI": earlier[2]},
+                                           ("SN", "CON"))
+            position = [self.cell("XOR2x2_ASAP7_75t_L", {"A": total_n[0], "B": rank_0_n})]
+            carry_1_n = self.cell("OR2x2_ASAP7_75t_L", {"A": total_n[0], "B": rank_0_n})
+            bit_1, carry = self.cell("FAx1_ASAP7_75t_L", {"A": total_n[1], "B": rank_1_n, "CI": carry_1_n},
+                                     ("SN", "CON"))
+            position.append(bit_1)
+            for bit in (2, 3):
+                position.append(self.cell("XNOR2x2_ASAP7_75t_L", {"A": total_n[bit], "B": carry}))
+                carry = self.cell("AND2x2_ASAP7_75t_L", {"A": total_p[bit], "B": carry})
+            position.append(self.cell("XNOR2x2_ASAP7_75t_L", {"A": total_n[4], "B": carry}))
+
+            carry_less = self.cell("OR2x2_ASAP7_75t_L", {"A": position[0], "B": cap_n[0]})
+            carry_equal = self.cell("AND2x2_ASAP7_75t_L", {"A": position[0], "B": cap_n[0]})
+            for bit in (1, 2, 3):
+                carry_less = self.cell("MAJx2_ASAP7_75t_L", {"A": position[bit], "B": cap_n[bit], "C": carry_less})
+                carry_equal = self.cell("MAJx2_ASAP7_75t_L", {"A": position[bit], "B": cap_n[bit], "C": carry_equal})
+            cap_open = self.cell("OAI21x1_ASAP7_75t_L", {"A1": position[4], "A2": carry_less, "B": cap_set})
+            cap_full = self.cell("OA21x2_ASAP7_75t_L", {"A1": position[4], "A2": carry_less, "B": cap_set})
+            rank_any = self.cell("NAND2x1_ASAP7_75t_L", {"A": rank_0_n, "B": rank_1_n})
+            over = self.cell("OR2x2_ASAP7_75t_L", {"A": position[4], "B": carry_equal})
+            cap_turn = self.cell("NAND3x1_ASAP7_75t_L", {"A": cap_set, "B": rank_any, "C": over})
 
             self.cap_open[q] = cap_open
             self.cap_full[q] = cap_full
@@ -391,7 +388,7 @@ def rehearse(library_dir, netlist_a, netlist_b, report, width=2048, seeds=(11, 1
     zero = {name: 0 for name in flop_names}
     baseline = [item for item in compare(revision_a, revision_b, width, seeds[0], zero) if item[0] not in zero]
 
-    values, flop_values, mask = revision_a.simulate(4096, 3)
+    values, flop_values, mask = revision_a.simulate(131072, 3)
     patch = Patch(revision_a, values, flop_values, mask, flop_names)
     flops, carriers, families = patch.build(patch.registers.flop("merge_en"), "scan_en")
     with open(netlist_a) as handle:

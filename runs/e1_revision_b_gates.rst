@@ -39,48 +39,55 @@ test of each earlier lookup r (``~earlier_same[q][r] | open_ok[r]``).
 Revision B equals revision A with ``open_ok[q]`` replaced by
 ``open_ok[q] & cap_open[q]`` where it meets ``valid[q]`` or a clear test
 of q, and with each clear test of q gated by ``cap_turn[q]``. The second
-form rebuilds each net that carries such a product (125 products found),
-and leaves a bare ``open_ok[q]``, which also feeds later lookups' clear
-tests.
+form rebuilds each net that carries such a product, and leaves a bare
+``open_ok[q]``, which also feeds later lookups' clear tests.
 
-=======================================  ============  =================
-Figure                                   First form    Second form
-=======================================  ============  =================
-Cells added                              167           439
-Loads moved                              383           1,189
-Registers that differ, seed 11           1,660         221 (of 2,048 cycles)
-Registers that differ, seed 12           1,800         337
-Registers that differ, seed 13           n/a           312
-=======================================  ============  =================
+Two faults of the script were found and fixed on the way. The compare of
+the merge position ignored its wrap at 32, which the RTL has (a register
+state that no reset reaches, but the equivalence check is over every
+state). And 4,096 simulated cycles were too few to tell a term from a net
+that differs from it in rare cycles (a net taken for ``new_path[2][3]``
+differed in one cycle of 2,048 in another run), so the nets are now told
+apart over 131,072 cycles.
 
-In the second form each register differs in one or two cycles of 2,048.
-A scratch version of it (about 260 cells, 1,024 cycles) failed in two
-cycles, and in each of them flipping the net of ``earlier_same[2][0]`` or
-``earlier_same[2][1]`` alone corrected every register, so the remaining
-misses lie in loads of those terms that also carry a merged outcome.
-The allocator selects its grant by the four ``want_new`` bits together, and
-17 of the 72 products of two to four lookups' ``want_new`` (or their
-complements) are nets of revision A. Rebuilding those products as well (a
-trial, not kept) left the misses as they were (223, 339 and 312
-registers), so they are not the cause. The rest is not traced.
+=======================================  ============  ==============  ==============
+Figure                                   First form    Second form     Second form,
+                                                       (first run)     both fixes
+=======================================  ============  ==============  ==============
+Cells added                              167           439             453
+Loads moved                              383           1,189           1,181
+Registers that differ, seed 11           1,660         221             3
+Registers that differ, seed 12           1,800         337             2
+Registers that differ, seed 13           n/a           312             2
+=======================================  ============  ==============  ==============
+
+Each seed runs 2,048 random cycles for the second form (4,096 for the
+first). With both fixes, the misses are in ``rec_entry`` (the lookup's
+target way) and ``peak_total``, one or two cycles each. A flip test on
+seed 11 (each candidate net complemented in the failing cycles, one at a
+time) corrected the ``rec_entry`` cycle at a cell that ands
+``new_path[2][0]`` with products of the allocator's ``want_new`` terms,
+so a product of the loop's terms that the second form does not yet
+rebuild feeds it. Rebuilding the products of several lookups' outcomes
+(a trial, not kept) left the misses as they were.
 
 Cap logic on its own
 ====================
 
 Mapped by itself with the flow's ABC script, the cap's logic took 539 cells
 (400 with ABC's default script, 245 written as carry chains). The ECO
-writes it as gates by hand: a carry-save sum of ``view_total``, the
-inverted cap and the rank gives both compares of each lookup from full
-adders (20 cells a lookup), and each pair's new-entry test takes four
-cells.
+writes it as gates by hand: the merge position (``view_total`` plus the
+rank, wrapping at 32) and two carry chains against the inverted cap give
+both compares of each lookup (22 cells a lookup), and each pair's
+new-entry test takes four cells.
 
 Open
 ====
 
-- The rehearsal fails: revision B's cap is not yet an exact gate change
-  of revision A. A rectification step that derives the needed function at
-  each load which carries a merged outcome is the next step.
-- The second form adds 439 cells, over the requirement's 200 added or
+- The rehearsal fails in two or three registers a seed: revision B's cap
+  is not yet an exact gate change of revision A. The next step is to
+  find the remaining products by the flip test and rebuild them.
+- The second form adds 453 cells, over the requirement's 200 added or
   moved cells.
 - Not run: the ECO on the routed partition (placement, the new flops on
   the clock leaf and scan chain of ``merge_en``, routing), revision B's

@@ -54,7 +54,7 @@ P15    rdc_top, routed              sign-off    -250.4    -157,600   -167.0  n/a
 P16    rdc_top, chain tail fix      CTS         -1.6      n/a        +6.6    n/a       n/a    81,728
 P16    rdc_top, chain tail fix      global rt   -118.0    n/a        -91.1   0         n/a    83,490
 P16    rdc_top, chain tail fix      detail rt   n/a       n/a        n/a     n/a       7,723  lost
-E1     rdc_chan_b, cap as gates     rehearsal   n/a       n/a        n/a     n/a       n/a    439 (cells)
+E1     rdc_chan_b, cap as gates     rehearsal   n/a       n/a        n/a     n/a       n/a    453 (cells)
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),

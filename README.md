@@ -22,89 +22,53 @@ partition.
 
 ## Status
 
-The design is **not signed off** as a whole. The partition `rdc_chan` is
-**signed off**: after a scripted ECO on its routed database (`make
-chan-eco`, which repairs slew, ties, port buffers and timing and reroutes
-the whole block from its guides), its whole sign-off run says SIGNOFF PASS
-with 27 checks passed (run P8): setup +19.53 ps and hold +6.72 ps at the
+The design is **not signed off**. Every open item stands in
+`signoff/pending` with its figure and cause, and each run has a record in
+`runs/`.
+
+The partition `rdc_chan` (revision A) is **signed off**. Its whole sign-off
+run says SIGNOFF PASS (28 checks): setup +19.53 ps and hold +6.72 ps at the
 slow corner, every pin within the slew and capacitance limits, routing, DRC
-deck and LVS clean. Run P14 rebuilt it from an empty build folder with
-the committed flow (synthesis to the ECO's reroute in 2 h 5 min on 14
-threads) and its sign-off run again says SIGNOFF PASS, with the same
-setup and hold figures and 28 checks passed. The top `rdc_top` has its first whole sign-off report, on run P9 (run
-P8's tree routed against P6's partition views, with no timing repair after
-the tree): lock, design, bench, coverage, mutants, gate-level simulation,
-size, structure, clock-domain crossings, placement, macros, grid, routing,
-power, LVS, SDC, constraints and exceptions pass; setup misses by 388.6 ps
-and hold by 295.5 ps, the port registers' clock skew is 276 ps against
-62.5 ps, 1,007 pins exceed the slew limit, 33 ports meet logic unbuffered,
-equivalence and the RTL comparison find the 32 partition scan inputs
-driven by the chains, and the partition it was built against has no
-sign-off run of its own (run P11's record). The slew misses come from the
-crossbar's output nets, which the router takes around the partitions
-through the channels on low metal instead of over them on M7; this is the
-top's next routing problem. The scan stage now gates each partition scan
-input with the scan enable, the top's global route buffers bare ports and
-repairs timing again, and run P11 carries these through the clock tree;
-run P10's detailed route was stopped after two passes (36,069 and 9,674
-violations) to free the machine for it. Run P11's global route (no
-overflow; setup -158.6 ps after repair) stopped in its hold repair on a
-dont_touch port buffer, which the stage now frees for that repair. Three
-causes found since are fixed in the flow but not yet measured by a
-sign-off run (run P13's record): the client output registers are fenced
-along the north edge above their partitions for global placement (they had
-gathered with the crossbar in the middle of the die; fencing the
-crossbar's own output registers under each partition as well, run P12,
-left the beats' broadcast unroutable); the grid's straps now reach the
-rails along the partitions' edges, where run P9's 21% ground drop lay; and
-the clock tree grows from two taps, one for each strip, since one tree over
-both put buffers in the partition row and clocked some registers 481 ps
-late (run P12). Run P13 carries these: its tree stage met setup (+2.5 ps) and
-hold (+4.8 ps) on placement estimates, with 9,519 hold buffers (run P11:
-18,119); its global route ended with no overflow, and setup read
--117.9 ps there before repair (run P11: -371.2 ps) and -54.4 ps after the
-setup repair (run P11: -158.6 ps), with 373 endpoints still short; the
-hold repair on the route's parasitics, which reroutes after each buffer,
-was still running at landing, four hours into the stage. DRC: the marker
-counts that earlier records quoted for run P9 lie in rules that the
-command does not judge or outside their windows (run P13's record); the
-top's DRC has not yet run to its end. The own floorplan check still fails the partition's routed
-utilization (61.0% against its 60% allowance). Run P14 rebuilt both levels from an empty build folder: the partition
-signs off again with the same figures, and the top, built against the
-partition's delivered views (`views/rdc_chan`), reached -28.9 ps of setup
-after its global route's setup repair; that stage was stopped in its hold
-repair, whose placement estimate took the platform's clock wire
-resistance and read hold misses that the tree stage had met, and it was
-started again with M5 clock wires. The second start ended with the same
-setup and hold -124.6 ps on the route's parasitics (the tree's branches
-come apart by about 280 ps on routed clock wires), and 368 pins over the
-slew limit (run P14's record). Run P15 rebuilt both levels again and
-routed the top with no detailed-route violation (the flow's extraction:
-setup +82.2 ps, hold -50.9 ps); a new ECO stage of the top connects the
-port buffers' supply pins, which the detailed route had left on no net,
-and the top's floorplan check then passes. Its sign-off run found the
-final netlist functionally wrong: the tree stage's scan-chain ordering had
-rewired each chain's tail through a buffer shared with functional logic,
-so 3 registers and 2 SRAM data inputs differ from the synthesized netlist
-and 11 of the 12 benches fail on the final netlist. The rest of that
-run (every check, in three folders): setup -250.4 ps, hold -167.0 ps,
-port-register skew 101.8 ps and 1,787 slew misses are open; DRC passes on
-its 320 sampled windows (the top's first DRC run to its end), and grid,
-LVS, routing, placement, macros, structure, crossings, the bench and the
-constraint checks pass. The flow now rewires
-the tail at its own pin, and the scan stage's gates in front of the
-partitions are of the flavour whose timing view the flow reads (run
-P15's record); the top must be routed again from its tree stage. The
-partition signed off again on run P15 (SIGNOFF PASS, 28 checks). Own
-checks on run P15's final files (`make -k timing scan`): the partition's
-eight chains shift; the partition's skew script fails (77.9 ps across all
-registers against 62.5, and its register files' clock pins up to 67 ps
-from the register mean, where sign-off's port-register skew is 51.4 ps);
-the flat timing, the top's skew and the top's scan shift stopped on the
-RVT scan gates, which have no view there (fixed for the next run).
-Revision B exists as an RTL patch with its own bench;
-its ECO on a routed database is not done. The open items stand in
-`signoff/pending`.
+and LVS clean (run P8, and again on runs P14 and P15, each rebuilt from an
+empty build folder with the committed flow). Two of the
+project's own checks still fail on it: the routed utilization (61.0%
+against the floorplan check's 60%) and the skew script (77.9 ps across all
+registers against 62.5 ps).
+
+The top `rdc_top` has a whole sign-off report (run P15). DRC on the
+command's 320 sampled windows, LVS, grid, routing, placement, macros,
+structure, crossings, the bench and the constraint checks pass. Open are
+setup (-250.4 ps), hold (-167.0 ps), the port registers' clock skew
+(101.8 ps against 62.5 ps) and 1,787 pins over the slew limit, and the
+final netlist differed from the synthesized one at five points. That last
+came from the tree stage's scan-chain ordering, which now rewires a chain's
+tail at its own pin. Run P16, the first route with that fix, was lost with
+the machine during its detailed route. Run P17 repeats it from an empty build folder.
+
+The top's timing misses have three known causes:
+
+- the return engines' round-robin pick drives the partitions'
+  `ret_read_entry` through logic with no register between
+  (-172.9 ps before the global route's repair, -118.0 ps after it, run P16);
+- the clock tree's branches between the staging SRAMs and under the
+  partitions arrive up to 172 ps later on routed wires than on the tree
+  stage's estimate, which no repair before the detailed route sees (hold
+  and port skew, run P15);
+- the crossbar's long output nets (slew, run P15).
+
+The top's ECO stage repairs slew, setup and hold on the routed database
+with sign-off's extraction when `ECO_REPAIR = 1`. On run P15 it took setup
+to -46.0 ps and hold to +10.0 ps, but the reroute of 10,565 nets has not
+yet run to its end, so the stage runs with the repairs off (run P16's
+record).
+
+Revision B (the waiter cap) exists as an RTL patch with its own bench and
+proof (run T1). Its ECO as gates on revision A is rehearsed on the
+synthesized netlists (`make eco-b-rehearsal`, run E1) and still fails:
+synthesis merged the match loop's terms into their loads, and the
+rehearsal differs from revision B in two or three registers, each in one
+or two of 2,048 random cycles, with 453 cells added (at most 200
+allowed). Revision B has no layout yet.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
 section).
@@ -145,7 +109,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Static IR drop | 0.8% partition, 1.7% top | 0.70% rdc_chan (VSS; VDD 0.66%) (P8); rdc_top VDD 1.70% (1.7004%, a miss), VSS 20.99% on the rails along the partitions' south and north edges, which had no via stack (P9; grid fixed, not yet measured) | P8, P9 |
 | DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean and DRC clean on the command's 320 sampled windows (P15; its first DRC run to the end); P9's DRC did not finish | P6, P9, P15 |
 | Scan shift, final netlist | every chain | rdc_top: 9 chains pass (P9's netlists, zero delay) | P9 |
-| Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not done; revision A's netlist has nets at the cap's three insertion points in the match unit (probe) | P14 |
+| Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not met: the gate ECO rehearsed on the synthesized netlists adds 453 cells and differs from revision B in 2 or 3 registers (one or two of 2,048 random cycles each); not run on the routed partition | E1 |
 
 ## Layout of the repository
 
@@ -185,6 +149,7 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 | `make chan-views-check` | the partition views written from its last stage against the delivered ones in `views/` |
 | `make -j 2 chan-gds top-gds CHAN_VIEW_SOURCE=delivered` | both levels side by side on a clean machine, the top against the delivered partition views |
 | `make timing-clock-route` | the top's register clock arrivals on the tree stage's estimate against a global route of the tree database (a measurement) |
+| `make eco-b-rehearsal` | revision B synthesized, its cap added as gates to revision A's synthesized netlist, and every register compared with revision B over random cycles |
 | `make own-checks` | four-state simulation, floorplan check self-tests, flat timing and skew (`make timing`), scan shift of the final netlists (`make scan`) |
 
 Results go to `build/`, which is not committed. Each flow stage reruns when the
