@@ -674,11 +674,18 @@ is reserved and reads 0.
 The partition decodes the field from its existing ``cfg_*`` port, so no pin
 changes. The change sits in the merge decision loop, beside the waiter SRAMs.
 It adds one term to each lookup's parallel can-merge compare and no serial
-step. It adds four flops and about 60 gates per partition, on existing clock
-leaves and scan chains, within the limit of 200 cells added or moved. Spare gates and scan flops are placed
-beside the match logic in revision A. Revision B's loop is synthesized and
-placed as a trial before RTL freeze, so that its timing is known while
+step, and four flops on existing clock leaves and scan chains. The plan
+counted about 60 gates for it, within the limit of 200 cells added or
+moved. Revision A carries no spare cells. Revision B's loop is synthesized
+and placed as a trial before RTL freeze, so that its timing is known while
 revision A can still change.
+
+Synthesis of revision A merges the loop's ``hit_open``, ``want_new`` and
+``new_path`` terms into their loads, so gating the nets that carry them
+does not reach every use. The ECO rebuilds each net that carries a product
+of the loop's terms instead. Run E1 rehearses it on the synthesized
+netlists: 453 cells, still short of an exact match (2 or 3 registers in
+2,048 random cycles a seed).
 
 The floorplan, macros, pins and clock tree stay frozen. The ECO script works on
 revision A's routed database and is proved equivalent to the patched RTL, which

@@ -30,20 +30,21 @@ The partition `rdc_chan` (revision A) is **signed off**. Its whole sign-off
 run says SIGNOFF PASS (28 checks): setup +19.53 ps and hold +6.72 ps at the
 slow corner, every pin within the slew and capacitance limits, routing, DRC
 and LVS clean (run P8, and again on runs P14 and P15, each rebuilt from an
-empty build folder with the committed flow). Two of the
-project's own checks still fail on it: the routed utilization (61.0%
-against the floorplan check's 60%) and the skew script (77.9 ps across all
-registers against 62.5 ps).
+empty build folder with the committed flow). Two of the project's own checks
+still fail on it: the routed utilization (61.0% against the floorplan
+check's 60%) and the skew script (77.9 ps across all registers against 62.5
+ps).
 
 The top `rdc_top` has a whole sign-off report (run P15). DRC on the
 command's 320 sampled windows, LVS, grid, routing, placement, macros,
 structure, crossings, the bench and the constraint checks pass. Open are
-setup (-250.4 ps), hold (-167.0 ps), the port registers' clock skew
-(101.8 ps against 62.5 ps) and 1,787 pins over the slew limit, and the
-final netlist differed from the synthesized one at five points. That last
-came from the tree stage's scan-chain ordering, which now rewires a chain's
-tail at its own pin. Run P16, the first route with that fix, was lost with
-the machine during its detailed route. Run P17 repeats it from an empty build folder.
+setup (-250.4 ps), hold (-167.0 ps), the port registers' clock skew (101.8
+ps against 62.5 ps) and 1,787 pins over the slew limit, and the final
+netlist differed from the synthesized one at five points. That last came
+from the tree stage's scan-chain ordering, which now rewires a chain's tail
+at its own pin. Run P16, the first route with that fix, was lost with the
+machine during its detailed route. Run P17 repeats it from an empty build
+folder.
 
 The top's timing misses have three known causes:
 
@@ -56,19 +57,18 @@ The top's timing misses have three known causes:
   and port skew, run P15);
 - the crossbar's long output nets (slew, run P15).
 
-The top's ECO stage repairs slew, setup and hold on the routed database
-with sign-off's extraction when `ECO_REPAIR = 1`. On run P15 it took setup
-to -46.0 ps and hold to +10.0 ps, but the reroute of 10,565 nets has not
-yet run to its end, so the stage runs with the repairs off (run P16's
-record).
+The top's ECO stage repairs slew, setup and hold on the routed database with
+sign-off's extraction when `ECO_REPAIR = 1`. On run P15 it took setup to
+-46.0 ps and hold to +10.0 ps, but the reroute of 10,565 nets has not yet
+run to its end, so the stage runs with the repairs off (run P16's record).
 
 Revision B (the waiter cap) exists as an RTL patch with its own bench and
 proof (run T1). Its ECO as gates on revision A is rehearsed on the
 synthesized netlists (`make eco-b-rehearsal`, run E1) and still fails:
-synthesis merged the match loop's terms into their loads, and the
-rehearsal differs from revision B in two or three registers, each in one
-or two of 2,048 random cycles, with 453 cells added (at most 200
-allowed). Revision B has no layout yet.
+synthesis merged the match loop's terms into their loads, and the rehearsal
+differs from revision B in two or three registers, each in one or two of
+2,048 random cycles, with 453 cells added (at most 200 allowed). Revision B
+has no layout yet.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
 section).
