@@ -29,8 +29,9 @@ The design is **not signed off**. Every open item stands in
 The partition `rdc_chan` (revision A) is **signed off**. Its whole sign-off
 run says SIGNOFF PASS (28 checks): setup +19.53 ps and hold +6.72 ps at the
 slow corner, every pin within the slew and capacitance limits, routing, DRC
-and LVS clean (run P8, and again on runs P14 and P15, each rebuilt from an
-empty build folder with the committed flow). Two of the project's own checks
+and LVS clean (run P8, and again on runs P14, P15 and P17, each rebuilt
+from an empty build folder with the committed flow; run P17 on six threads
+gave the same figures to the last digit). Two of the project's own checks
 still fail on it: the routed utilization (61.0% against the floorplan
 check's 60%) and the skew script (77.9 ps across all registers against 62.5
 ps).
@@ -43,8 +44,10 @@ ps against 62.5 ps) and 1,787 pins over the slew limit, and the final
 netlist differed from the synthesized one at five points. That last came
 from the tree stage's scan-chain ordering, which now rewires a chain's tail
 at its own pin. Run P16, the first route with that fix, was lost with the
-machine during its detailed route. Run P17 repeats it from an empty build
-folder.
+machine during its detailed route. Run P17 rebuilt the top from an empty
+build folder up to its global route, with the same figures as run P16
+(setup -117.7 ps after the route's repair), and was not routed further,
+since the causes below need fixing first.
 
 The top's timing misses have three known causes:
 
@@ -82,10 +85,10 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again) | P9, P10, P11, P13, P14, P15 |
+| Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14, P15, P17 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix) | P9, P10, P11, P13, P14, P15, P16, P17 |
 | Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free) | P9, P10, P13, P14, P15 |
-| Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14 |
+| Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
 | Detailed-route violations, rdc_top | 0 | 0 (P15, flow's detailed route; P9: sign-off routing check passes) | P9, P15 |
