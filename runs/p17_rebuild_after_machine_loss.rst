@@ -47,6 +47,10 @@ Skew script, typical and fast             register skew 50.8 and 46.0 ps;
                                           fail, as listed
 ========================================  ====================================
 
+``make chan-views-check`` wrote the partition's abstract and its three
+timing views from run P17's ECO database, one corner a session, and all
+four equal the delivered views in ``views/rdc_chan`` byte for byte.
+
 The skew script ran by hand with the partition's settings of
 ``make timing-skew`` (whose flat and top reports need the top's routed
 files, which this run does not have).
@@ -97,5 +101,3 @@ Not run
 - The top's detailed route, ECO stage and sign-off: setup at the global
   route is 117.7 ps short, and a detailed route (about two hours on 14
   threads in run P16) is started only once timing is nearly met.
-- ``make chan-views-check``: writing the partition's views into the build
-  folder would replace the delivered views that the top's stages read.
