@@ -126,7 +126,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | `flow/` | synthesis, floorplan, macro and pin placement, taps, power grid, placement, scan, clock tree, routing, fill and GDS scripts |
 | `checks/` | four-state simulation of both levels and self-tests of the floorplan check |
 | `timing/` | flat timing of the top with its partitions, clock skew and insertion delay |
-| `eco/` | revision B (waiter cap) patches |
+| `eco/` | revision B (waiter cap): patches of the RTL, bench and proof, and the gate ECO with its rehearsal on the synthesized netlists |
 | `designs/`, `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table, run records and layout pictures |
