@@ -372,6 +372,13 @@ at X+5. For the first beat of a lone burst X is t+1, which gives the latency
 above. Owed ports that were not granted stay owed, and the beat is read again
 later with its list.
 
+A beat is not chosen again from its choice until its list has arrived. The
+engine keeps a busy flag per entry and sector for this, registered one cycle
+ahead from the values that the engine's two stage registers and the
+partition's list register take on the next edge. The choice then starts from
+registers alone. An assertion in the engine compares the flags with the
+stages in every cycle after ``run`` rises.
+
 A port that receives a beat sends one response per waiter record of that port
 whose mask covers the sector, one per cycle, in slot order. A port is free for
 a new beat when it will have sent its last record by the time the new beat
@@ -740,3 +747,20 @@ The RTL is frozen as it stands at commit 7ef76c0, where both benches reach
 100% of lines and branches and the sign-off function checks pass. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is listed with that reason in the run table.
+
+The changes after freeze are listed below.
+
+==========  ================================================  ===================================
+Run         Change                                            Reason
+==========  ================================================  ===================================
+P18         Return engine's busy flags registered one cycle   Run P17's global route: the worst
+            ahead, with an assertion against the stages       path ran from ``stage3_sector``
+                                                              through the stage comparison and
+                                                              the round-robin pick into
+                                                              ``ret_read_entry`` (-172.9 ps
+                                                              before repair)
+==========  ================================================  ===================================
+
+The change keeps every cycle's behaviour. The benches give the same figures
+as before (return latency 7 cycles), and the assertion holds in every bench
+run.

@@ -197,14 +197,6 @@ module rdc_return
     assign owed0[entry*4 +: 4]     = owed[0];
     assign owed1[entry*4 +: 4]     = owed[1];
     assign location[entry]         = lower_bank;
-
-    // beats between choice and update
-    assign busy0[entry] = (stage1_valid & stage1_entry == ENTRY_W'(entry) & ~stage1_sector)
-                        | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector)
-                        | (stage3_valid & stage3_entry == ENTRY_W'(entry) & ~stage3_sector);
-    assign busy1[entry] = (stage1_valid & stage1_entry == ENTRY_W'(entry) & stage1_sector)
-                        | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector)
-                        | (stage3_valid & stage3_entry == ENTRY_W'(entry) & stage3_sector);
   end
 
   // ------------------------------------------------------------
@@ -282,6 +274,54 @@ module rdc_return
   assign ret_read_entry  = choose_staged ? pick : beat_entry;
   assign ret_close_valid = beat_valid & ~staged0[beat_entry[INDEX_W-1:0]] & ~staged1[beat_entry[INDEX_W-1:0]];
   assign ret_close_entry = beat_entry;
+
+  // ------------------------------------------------------------
+  // Beats between choice and update
+  // ------------------------------------------------------------
+  // A beat is busy from its choice until the partition's list register
+  // (stage 3) has returned its list. Each flag is registered from the values
+  // that the stages take on the next edge: stage 1 takes this cycle's choice,
+  // stage 2 takes stage 1, and the list register, two registers inside the
+  // partition behind its return register, takes stage 2. So the choice reads
+  // registered flags, and no comparison of the stages lies between the stage
+  // registers and ret_read_entry (run P17's worst path at the global route).
+  logic [ENTRIES-1:0] busy0_ref;
+  logic [ENTRIES-1:0] busy1_ref;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_busy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy0[entry] <= 1'b0;
+        busy1[entry] <= 1'b0;
+      end else begin
+        busy0[entry] <= (ret_read_valid & ret_read_entry == ENTRY_W'(entry) & ~choose_sector)
+                      | (stage1_valid & stage1_entry == ENTRY_W'(entry) & ~stage1_sector)
+                      | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector);
+        busy1[entry] <= (ret_read_valid & ret_read_entry == ENTRY_W'(entry) & choose_sector)
+                      | (stage1_valid & stage1_entry == ENTRY_W'(entry) & stage1_sector)
+                      | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector);
+      end
+    end
+
+    // the flags as the stages give them in the same cycle, for the assertion
+    assign busy0_ref[entry] = (stage1_valid & stage1_entry == ENTRY_W'(entry) & ~stage1_sector)
+                            | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector)
+                            | (stage3_valid & stage3_entry == ENTRY_W'(entry) & ~stage3_sector);
+    assign busy1_ref[entry] = (stage1_valid & stage1_entry == ENTRY_W'(entry) & stage1_sector)
+                            | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector)
+                            | (stage3_valid & stage3_entry == ENTRY_W'(entry) & stage3_sector);
+  end
+
+  // The registered flags equal the stages' comparison in every cycle once
+  // run has risen. Before that no beat is staged, so the flags are not read;
+  // the partition's reset follows the core reset by two cycles, so its list
+  // register may still hold a choice from before a reset then.
+  always_ff @(posedge clk) begin
+    if (rst_n & run) begin
+      assert (busy0 == busy0_ref && busy1 == busy1_ref)
+        else $error("rdc_return: registered busy flags differ from the stage comparison");
+    end
+  end
 
   // ------------------------------------------------------------
   // List pipeline
