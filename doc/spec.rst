@@ -759,8 +759,13 @@ P18         Return engine's busy flags registered one cycle   Run P17's global r
                                                               the round-robin pick into
                                                               ``ret_read_entry`` (-172.9 ps
                                                               before repair)
+P18         Return engine's pick formed one-hot by a prefix   Run P18's tree stage: the busy
+            OR, with the entry number encoded from it         flags' new loop through the pick
+                                                              and its decoder held 183 of the
+                                                              303 failing endpoints (-44.2 ps)
 ==========  ================================================  ===================================
 
-The change keeps every cycle's behaviour. The benches give the same figures
-as before (return latency 7 cycles), and the assertion holds in every bench
-run.
+Each change keeps every cycle's behaviour. The benches give the same
+figures as before (return latency 7 cycles), and the assertion holds in every
+bench run. The one-hot pick is proved equal to the priority chain that it
+replaces, register for register (``make formal-pick``).

@@ -237,29 +237,43 @@ module rdc_return
   assign pick_set   = urgent_any ? urgent : candidate;
 
   // round robin from the pointer
+  // The choice is formed one-hot by a prefix OR of log depth, and the entry
+  // number is encoded from it, so the busy flags and the sector need no
+  // decoder behind the search.
+  logic [ENTRIES-1:0] search;
+  logic [ENTRIES-1:0] below;
+  logic [ENTRIES-1:0] pick_onehot;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       upper[entry] = pick_set[entry] & (ENTRY_W'(entry) >= pointer);
     end
-    pick     = '0;
-    pick_any = |pick_set;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (pick_set[entry]) begin
-        pick = ENTRY_W'(entry);
-      end
+  end
+
+  assign pick_any = |pick_set;
+  assign search   = (|upper) ? upper : pick_set;
+
+  always_comb begin
+    logic [ENTRIES-1:0] prefix;
+    prefix = search;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      prefix = prefix | (prefix << span);
     end
-    if (|upper) begin
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (upper[entry]) begin
-          pick = ENTRY_W'(entry);
-        end
-      end
+    below = prefix << 1;
+  end
+
+  assign pick_onehot = search & ~below;
+
+  always_comb begin
+    pick = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pick = pick | ({ENTRY_W{pick_onehot[entry]}} & ENTRY_W'(entry));
     end
   end
 
   assign choose_staged = urgent_any | (~beat_valid & pick_any);
   assign choose_new    = beat_valid & ~urgent_any;
-  assign choose_sector = choose_staged ? eligible_sector[pick[INDEX_W-1:0]] : beat_sector;
+  assign choose_sector = choose_staged ? |(pick_onehot & eligible_sector) : beat_sector;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,10 +308,12 @@ module rdc_return
         busy0[entry] <= 1'b0;
         busy1[entry] <= 1'b0;
       end else begin
-        busy0[entry] <= (ret_read_valid & ret_read_entry == ENTRY_W'(entry) & ~choose_sector)
+        busy0[entry] <= (choose_staged & pick_onehot[entry] & ~eligible_sector[entry])
+                      | (choose_new & beat_entry == ENTRY_W'(entry) & ~beat_sector)
                       | (stage1_valid & stage1_entry == ENTRY_W'(entry) & ~stage1_sector)
                       | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector);
-        busy1[entry] <= (ret_read_valid & ret_read_entry == ENTRY_W'(entry) & choose_sector)
+        busy1[entry] <= (choose_staged & pick_onehot[entry] & eligible_sector[entry])
+                      | (choose_new & beat_entry == ENTRY_W'(entry) & beat_sector)
                       | (stage1_valid & stage1_entry == ENTRY_W'(entry) & stage1_sector)
                       | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector);
       end
