@@ -12,7 +12,7 @@ include eco/eco.mk
 -include timing/timing.mk
 -include tb/scan/scan.mk
 
-.PHONY: ci early formal signoff own-checks clean
+.PHONY: ci early formal formal-pick signoff own-checks clean
 
 # ------------------------------------------------------------
 # Continuous integration
@@ -38,6 +38,19 @@ early: chan-place chan-views top-synth
 # ------------------------------------------------------------
 formal:
 	sby -f -j 2 --prefix $(BUILD_DIR)/formal/rdc_match formal/rdc_match.sby
+
+# The return engine's one-hot pick (run P18) against the priority chain of
+# commit b1d949d, both read from the history, so a shallow clone fails here.
+PICK_GOLD ?= b1d949d
+PICK_GATE ?= 04ba6ce
+PICK_DIR  := $(BUILD_DIR)/formal/return_pick
+
+formal-pick:
+	@mkdir -p $(PICK_DIR)
+	git show $(PICK_GOLD):rtl/rdc_return.sv | sed 's/^module rdc_return/module rdc_return_gold/' > $(PICK_DIR)/gold.sv
+	git show $(PICK_GATE):rtl/rdc_return.sv | sed 's/^module rdc_return/module rdc_return_gate/' > $(PICK_DIR)/gate.sv
+	env GOLD=$(PICK_DIR)/gold.sv GATE=$(PICK_DIR)/gate.sv yosys -q -l $(PICK_DIR)/proof.log -c formal/rdc_return_pick.tcl
+	@grep -q "Equivalence successfully proven" $(PICK_DIR)/proof.log && echo "PASS  one-hot pick equals the priority chain"
 
 # ------------------------------------------------------------
 # Sign-off of every level
