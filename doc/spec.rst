@@ -377,7 +377,10 @@ engine keeps a busy flag per entry and sector for this, registered one cycle
 ahead from the values that the engine's two stage registers and the
 partition's list register take on the next edge. The choice then starts from
 registers alone. An assertion in the engine compares the flags with the
-stages in every cycle after ``run`` rises.
+stages in every cycle after ``run`` rises. For the same reason each engine
+holds its own copy of the port tokens, registered from the crossbar's next
+grant state, and an assertion in the crossbar compares the copies with its
+own registers in every cycle.
 
 A port that receives a beat sends one response per waiter record of that port
 whose mask covers the sector, one per cycle, in slot order. A port is free for
@@ -763,9 +766,14 @@ P18         Return engine's pick formed one-hot by a prefix   Run P18's tree sta
             OR, with the entry number encoded from it         flags' new loop through the pick
                                                               and its decoder held 183 of the
                                                               303 failing endpoints (-44.2 ps)
+P18         Port tokens registered beside each return         Run P18's tree stage: the worst
+            engine from the crossbar's next grant state,      path ran from the crossbar's token
+            with an assertion against the crossbar's          holder over about 200 ps of wire
+            registers                                         into the pick and ``ret_read_entry``
+                                                              (-148.1 ps)
 ==========  ================================================  ===================================
 
 Each change keeps every cycle's behaviour. The benches give the same
-figures as before (return latency 7 cycles), and the assertion holds in every
+figures as before (return latency 7 cycles), and both assertions hold in every
 bench run. The one-hot pick is proved equal to the priority chain that it
 replaces, register for register (``make formal-pick``).

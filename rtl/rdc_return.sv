@@ -34,7 +34,7 @@ module rdc_return
   output logic [NUM_PORTS-1:0]            request,
   output logic [NUM_PORTS*CNT_W-1:0]      request_count,
   input  logic [NUM_PORTS-1:0]            grant,
-  input  logic [NUM_PORTS-1:0]            token,
+  input  logic [NUM_PORTS-1:0]            token_next,
   output logic [NUM_PORTS-1:0]            wants,
 
   // record register and staging read data
@@ -197,6 +197,19 @@ module rdc_return
     assign owed0[entry*4 +: 4]     = owed[0];
     assign owed1[entry*4 +: 4]     = owed[1];
     assign location[entry]         = lower_bank;
+  end
+
+  // ------------------------------------------------------------
+  // Token register
+  // ------------------------------------------------------------
+  logic [NUM_PORTS-1:0] token;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token <= '0;
+    end else begin
+      token <= token_next;
+    end
   end
 
   // ------------------------------------------------------------

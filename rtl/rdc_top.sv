@@ -173,7 +173,7 @@ module rdc_top
   logic [NUM_CHANS*NUM_PORTS-1:0]         port_request;
   logic [NUM_CHANS*NUM_PORTS*CNT_W-1:0]   port_request_count;
   logic [NUM_CHANS*NUM_PORTS-1:0]         port_grant;
-  logic [NUM_CHANS*NUM_PORTS-1:0]         port_token;
+  logic [NUM_CHANS*NUM_PORTS-1:0]         port_token_next;
   logic [NUM_CHANS*NUM_PORTS-1:0]         port_wants;
   logic [NUM_CHANS*NUM_PORTS-1:0]         record_grant;
   logic [NUM_CHANS-1:0]                   record_sector;
@@ -239,7 +239,7 @@ module rdc_top
     .request         (port_request[0*NUM_PORTS +: NUM_PORTS]),
     .request_count   (port_request_count[0*NUM_PORTS*CNT_W +: NUM_PORTS*CNT_W]),
     .grant           (port_grant[0*NUM_PORTS +: NUM_PORTS]),
-    .token           (port_token[0*NUM_PORTS +: NUM_PORTS]),
+    .token_next      (port_token_next[0*NUM_PORTS +: NUM_PORTS]),
     .wants           (port_wants[0*NUM_PORTS +: NUM_PORTS]),
     .record_grant    (record_grant[0*NUM_PORTS +: NUM_PORTS]),
     .record_sector   (record_sector[0]),
@@ -307,7 +307,7 @@ module rdc_top
     .request         (port_request[1*NUM_PORTS +: NUM_PORTS]),
     .request_count   (port_request_count[1*NUM_PORTS*CNT_W +: NUM_PORTS*CNT_W]),
     .grant           (port_grant[1*NUM_PORTS +: NUM_PORTS]),
-    .token           (port_token[1*NUM_PORTS +: NUM_PORTS]),
+    .token_next      (port_token_next[1*NUM_PORTS +: NUM_PORTS]),
     .wants           (port_wants[1*NUM_PORTS +: NUM_PORTS]),
     .record_grant    (record_grant[1*NUM_PORTS +: NUM_PORTS]),
     .record_sector   (record_sector[1]),
@@ -375,7 +375,7 @@ module rdc_top
     .request         (port_request[2*NUM_PORTS +: NUM_PORTS]),
     .request_count   (port_request_count[2*NUM_PORTS*CNT_W +: NUM_PORTS*CNT_W]),
     .grant           (port_grant[2*NUM_PORTS +: NUM_PORTS]),
-    .token           (port_token[2*NUM_PORTS +: NUM_PORTS]),
+    .token_next      (port_token_next[2*NUM_PORTS +: NUM_PORTS]),
     .wants           (port_wants[2*NUM_PORTS +: NUM_PORTS]),
     .record_grant    (record_grant[2*NUM_PORTS +: NUM_PORTS]),
     .record_sector   (record_sector[2]),
@@ -443,7 +443,7 @@ module rdc_top
     .request         (port_request[3*NUM_PORTS +: NUM_PORTS]),
     .request_count   (port_request_count[3*NUM_PORTS*CNT_W +: NUM_PORTS*CNT_W]),
     .grant           (port_grant[3*NUM_PORTS +: NUM_PORTS]),
-    .token           (port_token[3*NUM_PORTS +: NUM_PORTS]),
+    .token_next      (port_token_next[3*NUM_PORTS +: NUM_PORTS]),
     .wants           (port_wants[3*NUM_PORTS +: NUM_PORTS]),
     .record_grant    (record_grant[3*NUM_PORTS +: NUM_PORTS]),
     .record_sector   (record_sector[3]),
@@ -464,7 +464,7 @@ module rdc_top
     .request_count  (port_request_count),
     .wants          (port_wants),
     .grant          (port_grant),
-    .token          (port_token),
+    .token_next     (port_token_next),
     .record_grant   (record_grant),
     .record_sector  (record_sector),
     .record_include (record_include),

@@ -13,7 +13,7 @@ module rdc_xbar
   input  logic [NUM_CHANS*NUM_PORTS*CNT_W-1:0]     request_count,
   input  logic [NUM_CHANS*NUM_PORTS-1:0]           wants,
   output logic [NUM_CHANS*NUM_PORTS-1:0]           grant,
-  output logic [NUM_CHANS*NUM_PORTS-1:0]           token,
+  output logic [NUM_CHANS*NUM_PORTS-1:0]           token_next,
 
   // channel record registers and staging read data
   input  logic [NUM_CHANS*NUM_PORTS-1:0]           record_grant,
@@ -31,6 +31,8 @@ module rdc_xbar
 
   localparam int LOAD_W = 3;
   localparam int AGE_W  = 6;
+
+  logic [NUM_CHANS*NUM_PORTS-1:0] token;
 
   // ------------------------------------------------------------
   // Channel priority
@@ -57,6 +59,7 @@ module rdc_xbar
     logic [AGE_W-1:0]     age [NUM_CHANS];
     logic [NUM_CHANS-1:0] starving;
     logic                 reserved;
+    logic [1:0]           holder_next;
     logic                 free;
     logic [NUM_CHANS-1:0] eligible;
     logic [NUM_CHANS-1:0] winner;
@@ -87,11 +90,18 @@ module rdc_xbar
     // A channel that has owed this port a beat for 63 cycles without a turn
     // is starving. The token stops at a starving channel and keeps the port
     // for it alone until the port is granted to it, then moves on.
+    // Each engine registers the token from its value after this edge, so
+    // that its beat choice starts from a register beside it.
+    assign holder_next = (!reserved || winner[holder]) ? holder + 1'b1 : holder;
+
     for (genvar chan = 0; chan < NUM_CHANS; chan++) begin : g_chan
       logic turn_done;
+      logic starving_next;
 
       assign turn_done      = reserved & (holder == 2'(chan)) & winner[chan];
       assign starving[chan] = &age[chan];
+      assign starving_next  = wants[chan*NUM_PORTS + port] & ~turn_done
+                            & (starving[chan] | age[chan] == AGE_W'((1 << AGE_W) - 2));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -104,7 +114,8 @@ module rdc_xbar
       end
 
       assign grant[chan*NUM_PORTS + port] = winner[chan];
-      assign token[chan*NUM_PORTS + port] = reserved & (holder == 2'(chan));
+      assign token[chan*NUM_PORTS + port]      = reserved & (holder == 2'(chan));
+      assign token_next[chan*NUM_PORTS + port] = starving_next & (holder_next == 2'(chan));
     end
 
     always_ff @(posedge clk) begin
@@ -117,9 +128,7 @@ module rdc_xbar
         end else if (load != '0) begin
           load <= load - LOAD_W'(1);
         end
-        if (!reserved || winner[holder]) begin
-          holder <= holder + 1'b1;
-        end
+        holder <= holder_next;
       end
     end
 
@@ -234,6 +243,28 @@ module rdc_xbar
     assign cl_rsp_sector[port]                = client_sector;
     assign cl_rsp_tag[port*TAG_W +: TAG_W]    = client_tag;
     assign cl_rsp_data[port*BEAT_W +: BEAT_W] = client_data;
+  end
+
+  // ------------------------------------------------------------
+  // Token check
+  // ------------------------------------------------------------
+  // The engines' token registers equal the token of the grant registers in
+  // every cycle.
+  logic [NUM_CHANS*NUM_PORTS-1:0] token_check;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_check <= '0;
+    end else begin
+      token_check <= token_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (token_check == token)
+        else $error("rdc_xbar: registered token differs from the grant registers");
+    end
   end
 
 endmodule
