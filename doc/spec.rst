@@ -764,13 +764,15 @@ P18         Return engine's busy flags registered one cycle   Run P17's global r
                                                               before repair)
 P18         Return engine's pick formed one-hot by a prefix   Run P18's tree stage: the busy
             OR, with the entry number encoded from it         flags' new loop through the pick
-                                                              and its decoder held 183 of the
-                                                              303 failing endpoints (-44.2 ps)
-P18         Port tokens registered beside each return         Run P18's tree stage: the worst
-            engine from the crossbar's next grant state,      path ran from the crossbar's token
-            with an assertion against the crossbar's          holder over about 200 ps of wire
-            registers                                         into the pick and ``ret_read_entry``
-                                                              (-148.1 ps)
+                                                              and its decoder had 1.2 ps of
+                                                              slack before the route (+77.3 ps
+                                                              one-hot, run P18b)
+P18         Port tokens registered beside each return         Runs P18 and P18b's tree stage:
+            engine from the crossbar's next grant state,      the worst path ran from the
+            with an assertion against the crossbar's          crossbar's token registers over
+            registers                                         about 200 ps of wire into the pick
+                                                              and ``ret_read_entry`` (-57.6 and
+                                                              -55.7 ps; +10.0 ps, run P18c)
 ==========  ================================================  ===================================
 
 Each change keeps every cycle's behaviour. The benches give the same
