@@ -70,7 +70,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - high
      - Each lookup compares its registered rank with what the entry's counts allow, in parallel. At most one entry per address is allocated per cycle. The cap is one more term.
      - Trial synthesis and placement of revision B's partition (run T1)
-     - -1.1 ps after placement, cap paths +62 ps; the gate ECO's rehearsal on the synthesized netlists adds 453 cells and is not yet exact (run E1): open
+     - -1.1 ps after placement, cap paths +62 ps; the gate ECO's rehearsal on the synthesized netlists is proved exact but adds 2,448 cells (run E2): open
    * - R9
      - The loop at SS has about 820 ps after uncertainty, clock-to-output, ICG enable setup, clock advance, OCV and wire, about 18 LVT levels. A 16:1 set multiplexer and an ICG enable in the loop need more, and SLVT for them would pass 28%.
      - high

@@ -692,10 +692,11 @@ revision A can still change.
 
 Synthesis of revision A merges the loop's ``hit_open``, ``want_new`` and
 ``new_path`` terms into their loads, so gating the nets that carry them
-does not reach every use. The ECO rebuilds each net that carries a product
-of the loop's terms instead. Run E1 rehearses it on the synthesized
-netlists: 453 cells, still short of an exact match (2 or 3 registers in
-2,048 random cycles a seed).
+does not reach every use (run E1: 453 cells, and 453 of 6,635 points
+different by proof). The ECO gives a new driver to each net of revision A
+whose value must change, copied from revision B's netlist. Run E2
+rehearses it on the synthesized netlists and proves it exact, with 2,448
+cells added, so the limit of 200 is not met.
 
 The floorplan, macros, pins and clock tree stay frozen. The ECO script works on
 revision A's routed database and is proved equivalent to the patched RTL, which

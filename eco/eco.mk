@@ -51,7 +51,8 @@ FORCE:
 # ------------------------------------------------------------
 # Revision B is synthesized with revision A's script and settings. The
 # rehearsal adds the cap to revision A's synthesized netlist and compares
-# every register with revision B's netlist over random cycles.
+# every register, macro input and output with revision B's netlist, over
+# random cycles and by an equivalence proof (ABC).
 REV_B_RTL := $(addprefix $(REV_B_DIR)/,$(sort $(wildcard rtl/*.sv)))
 
 $(REV_B_RTL): $(REV_B_DIR)/rtl.log ;

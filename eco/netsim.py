@@ -141,28 +141,21 @@ class Netlist:
     def _state_value(self, cell, value, mask):
         return value if cell["state"] == "IQ" else (~value & mask)
 
-    def simulate(self, width, seed, flop_override=None, forced=None):
+    def simulate(self, width, seed, flop_override=None, forced=None, free=None):
         """Returns the value of every net, each flop's value and the mask.
 
         Each free input draws its value from its own name (a port's, a
         flop's, or a macro's instance and pin), so two netlists of one
-        design see the same values on the same registers and ports."""
+        design see the same values on the same registers and ports. Words
+        in free, keyed like the draws ("port cfg_valid"), replace them."""
         mask = (1 << width) - 1
 
         def draw(key):
+            if free and key in free:
+                return free[key] & mask
             return random.Random(f"{seed}/{key}").getrandbits(width)
 
-        values = {}
-        for net, kind in self.ports.items():
-            if kind == "INPUT":
-                values[net] = draw(f"port {net}")
-        for name, (master, pins) in self.cells.items():
-            cell = self.library.cells.get(master)
-            if cell is None or cell["latch"]:
-                outputs = cell["outputs"] if cell else self.outputs.get(master, [])
-                for pin, net in pins.items():
-                    if pin in outputs:
-                        values[net] = draw(f"pin {name}/{pin}")
+        values = {net: draw(key) for net, key in self.free_nets()}
         flop_values = {name: draw(f"flop {name}") for name in self.flops}
         flop_values.update(flop_override or {})
         for net, value in self.held.items():
@@ -197,8 +190,22 @@ class Netlist:
             self._compiled[function] = code
         return eval(code, {"ZERO": 0, "ONES": mask}, variables) & mask
 
-    def clock_enable(self, name, values, mask):
-        """The enable of the clock gate, if any, ahead of a flop's clock pin."""
+    def free_nets(self):
+        """Input ports and the outputs of macros and latches, with the key
+        that names each one's free value."""
+        for net, kind in self.ports.items():
+            if kind == "INPUT":
+                yield net, f"port {net}"
+        for name, (master, pins) in self.cells.items():
+            cell = self.library.cells.get(master)
+            if cell is None or cell["latch"]:
+                outputs = cell["outputs"] if cell else self.outputs.get(master, [])
+                for pin, net in pins.items():
+                    if pin in outputs:
+                        yield net, f"pin {name}/{pin}"
+
+    def clock_gate(self, name):
+        """The pins of the clock gate, if any, ahead of a flop's clock pin."""
         master, pins = self.cells[name]
         net = pins.get("CLK")
         while net in self.driver:
@@ -206,12 +213,19 @@ class Netlist:
             driver_master, driver_pins = self.cells[driver]
             cell = self.library.cells.get(driver_master)
             if cell and cell["gate"]:
-                return (values[driver_pins["ENA"]] | values[driver_pins["SE"]]) & mask
+                return driver_pins
             if cell and len(cell["inputs"]) == 1:
                 net = driver_pins[cell["inputs"][0]]
                 continue
             break
-        return mask
+        return None
+
+    def clock_enable(self, name, values, mask):
+        """The enable of the clock gate, if any, ahead of a flop's clock pin."""
+        gate = self.clock_gate(name)
+        if gate is None:
+            return mask
+        return (values[gate["ENA"]] | values[gate["SE"]]) & mask
 
     def next_values(self, values, flop_values, mask):
         result = {}

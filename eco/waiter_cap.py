@@ -2,342 +2,303 @@
 # waiter_cap.py : revision B waiter cap as gates on revision A
 # ============================================================
 
-import itertools
+import collections
 import json
+import os
+import random
+import sys
+import time
 
+import equivalence
 import match_signals
+import netsim
 
-NUM_PORTS = match_signals.NUM_PORTS
 PREFIX = "eco_cap"
 
+# added or moved cells that the specification allows the ECO
+CELL_LIMIT = 200
 INV = "INVx1_ASAP7_75t_L"
 FLOP = "SDFHx1_ASAP7_75t_L"
+UNREACHABLE = 10 ** 6
 
 
+# ------------------------------------------------------------
+# Simulation patterns
+# ------------------------------------------------------------
+def free_inputs(netlist):
+    """Names of the free inputs, as netsim draws them."""
+    names = set()
+    for net, kind in netlist.ports.items():
+        if kind == "INPUT":
+            names.add(f"port {net}")
+    for name, (master, pins) in netlist.cells.items():
+        cell = netlist.library.cells.get(master)
+        if cell is None or cell["latch"]:
+            outputs = cell["outputs"] if cell else netlist.outputs.get(master, [])
+            names.update(f"pin {name}/{pin}" for pin in pins if pin in outputs)
+    names.update(f"flop {name}" for name in netlist.flops)
+    return names
+
+
+class Patterns:
+    """Input words: uniform, biased, then one cluster around each witness.
+
+    The biased half asks for several valid lookups of one address and small
+    totals, the corners where the cap bites. A witness joins with copies
+    that each flip about one input in 64, so that its neighbourhood is
+    matched as well."""
+
+    CLUSTER = 256
+    FLIP = 64
+
+    def __init__(self, names, width, seed=1):
+        self.names = sorted(names)
+        self.width = width
+        self.witnesses = []
+        half = width // 2
+        draw = random.Random(seed)
+        self.base = {}
+        for name in self.names:
+            low = draw.getrandbits(half)
+            if "match_valid" in name or "pair_addr" in name:
+                high = draw.getrandbits(half) | draw.getrandbits(half)
+            elif "view_total" in name:
+                high = draw.getrandbits(half) & draw.getrandbits(half)
+            else:
+                high = draw.getrandbits(half)
+            self.base[name] = low | (high << half)
+
+    def add(self, assignment):
+        self.witnesses.append({name: value for name, value in assignment.items() if value})
+
+    def words(self):
+        words = dict(self.base)
+        draw = random.Random(7)
+        full = (1 << self.CLUSTER) - 1
+        for index, witness in enumerate(self.witnesses):
+            shift = self.width + index * self.CLUSTER
+            for name in self.names:
+                flips = full - 1
+                for _ in range(self.FLIP.bit_length() - 1):
+                    flips &= draw.getrandbits(self.CLUSTER)
+                words[name] |= ((full if witness.get(name) else 0) ^ flips) << shift
+        return words, self.width + len(self.witnesses) * self.CLUSTER
+
+
+# ------------------------------------------------------------
+# Patch by rectification against revision B
+# ------------------------------------------------------------
 class Patch:
-    """The cap's cells and the loads that move onto them.
+    """Cells and moved loads that turn revision A into revision B.
 
-    Every input of the cap is found by its function: the simulated value
-    of each net of revision A is compared with the RTL's term, so that the
-    ECO does not depend on the names that synthesis gave to the loop."""
+    Each net of revision A is paired with the nets of revision B that have
+    its function with the cap at zero. Going through revision A in
+    topological order, a net whose value from its (already patched) inputs
+    differs from the only revision B value paired with it is driven anew.
+    The new driver is a net already carrying that value, or a copy of the
+    revision B cell behind it, built the same way from its inputs."""
 
-    def __init__(self, netlist, values, flop_values, mask, flop_names):
-        self.netlist = netlist
-        self.values = values
-        self.mask = mask
-        self.flop_names = flop_names
+    def __init__(self, revision_a, revision_b, words, width, cap_flops):
+        self.a = revision_a
+        self.b = revision_b
+        self.cap_flops = cap_flops
+        zero = {name: 0 for name in cap_flops}
+        self.values_a, _, self.mask = revision_a.simulate(width, 0, free=words)
+        self.values_b, self.flops_b, _ = revision_b.simulate(width, 0, free=words)
+        values_zero, _, _ = revision_b.simulate(width, 0, zero, free=words)
         self.cells = []
         self.moves = []
         self.count = 0
-        self.inverted = {}
-        self.by_value = {}
-        for net, value in values.items():
-            if net in netlist.driver or netlist.ports.get(net) == "INPUT":
-                self.by_value.setdefault(value, []).append(net)
-        registers = match_signals.Registers(netlist.flops)
-        self.registers = registers
-        self.flop_values = flop_values
-        self.terms = match_signals.loop_terms(registers, flop_values, mask)
+
+        # revision B nets by value, with the cap at zero and free
+        self.paired = collections.defaultdict(list)
+        for net, value in values_zero.items():
+            self.paired[value].append((net, False))
+            self.paired[~value & self.mask].append((net, True))
+        self.drivers = collections.defaultdict(list)
+        for net, value in self.values_b.items():
+            if net in revision_b.driver:
+                cell = revision_b.library.cells.get(revision_b.cells[revision_b.driver[net][0]][0])
+                if cell and not (cell["state"] or cell["gate"] or cell["latch"]):
+                    self.drivers[value].append(net)
 
     # ------------------------------------------------------------
-    # Cells and nets
+    # Nets to drive anew
     # ------------------------------------------------------------
-    def net(self):
-        self.count += 1
-        return f"{PREFIX}_n{self.count}"
+    def _targets(self, value):
+        return {(self.values_b[net] ^ (self.mask if inverted else 0)) & self.mask
+                for net, inverted in self.paired.get(value, [])}
 
-    def cell(self, master, inputs, outputs=("Y",), name=None):
-        self.count += 1
-        name = name or f"{PREFIX}_g{self.count}"
-        pins = dict(inputs)
-        created = []
-        for pin in outputs:
-            pins[pin] = self.net()
-            created.append(pins[pin])
-        self.cells.append((name, master, pins))
-        return created[0] if len(created) == 1 else created
+    def plan(self):
+        netlist, mask = self.a, self.mask
+        seen = {net: self.values_a.get(net, 0) for net in netlist.sources | set(netlist.held)}
+        self.position = {}
+        carried = {}
+        renew = {}
 
-    # ------------------------------------------------------------
-    # Nets of revision A by function
-    # ------------------------------------------------------------
-    def carriers(self, value):
-        true = sorted(self.by_value.get(value, []), key=self._load_count)
-        false = sorted(self.by_value.get(~value & self.mask, []), key=self._load_count)
-        return true, false
+        def choose(net, value, position):
+            self.position[net] = position
+            targets = self._targets(self.values_a[net])
+            if len(targets) == 1 and value not in targets:
+                renew[net] = targets.pop()
+            return renew.get(net, value)
 
-    def _load_count(self, net):
-        return len(self.netlist.loads.get(net, []))
+        self._propagate(seen, carried, choose)
 
-    def source(self, value, polarity=True, what="net"):
-        """A net with the value (or its complement), inverted here if need be."""
-        if value in (0, self.mask):
-            raise RuntimeError(f"{what}: constant in simulation, too few cycles")
-        true, false = self.carriers(value)
-        wanted, other = (true, false) if polarity else (false, true)
-        if wanted:
-            return wanted[0]
-        if not other:
-            raise RuntimeError(f"{what}: no net carries it")
-        key = (other[0], polarity)
-        if key not in self.inverted:
-            self.inverted[key] = self.cell(INV, {"A": other[0]})
-        return self.inverted[key]
+        # a net whose every load is renewed as well keeps its driver
+        needed = {}
+        for net in sorted(renew, key=lambda item: -self.position[item]):
+            keep = netlist.ports.get(net) == "OUTPUT"
+            for cell_name, pin in netlist.loads.get(net, []):
+                master, pins = netlist.cells[cell_name]
+                cell = netlist.library.cells.get(master)
+                if cell is None or cell["state"] or cell["gate"] or cell["latch"]:
+                    keep = True
+                    break
+                if any(pins.get(out) is not None and pins.get(out) not in needed for out in cell["outputs"]):
+                    keep = True
+                    break
+            if keep:
+                needed[net] = renew[net]
+        if len(needed) < len(renew):
+            self._propagate(seen, carried, lambda net, value, position: needed.get(net, value))
+        self.seen, self.carried, self.renew = seen, carried, needed
 
-    def replace(self, value, new_true, what):
-        """Moves every load of a net that carries the value onto new_true.
-
-        Loads inside the fan-in of the cap's own inputs stay, since those
-        inputs are terms of revision A."""
-        true, false = self.carriers(value)
-        if not true and not false:
-            raise RuntimeError(f"{what}: no net carries it")
-        protected = self.protected_cells()
-        new_false = None
-        for nets, new in ((true, new_true), (false, None)):
-            for net in nets:
-                for load in self.netlist.loads.get(net, []):
-                    if load[0].startswith(PREFIX) or load[0] in protected:
-                        continue
-                    if new is None:
-                        if new_false is None:
-                            new_false = self.cell(INV, {"A": new_true})
-                        new = new_false
-                    self.moves.append((load[0], load[1], net, new))
-        return len(true) + len(false)
-
-    def protected_cells(self):
-        inputs = set()
-        for name, master, pins in self.cells:
-            for pin, net in pins.items():
-                if not net.startswith(PREFIX):
-                    inputs.add(net)
-        key = frozenset(inputs)
-        if getattr(self, "_protected_key", None) == key:
-            return self._protected
-        cone = set()
-        stack = list(inputs)
-        seen = set()
-        while stack:
-            net = stack.pop()
-            if net in seen or net not in self.netlist.driver:
-                continue
-            seen.add(net)
-            cell, pin = self.netlist.driver[net]
-            if cell in self.netlist.flops or cell in cone:
-                continue
-            cone.add(cell)
-            master, pins = self.netlist.cells[cell]
-            library_cell = self.netlist.library.cells.get(master)
-            if library_cell is None:
-                continue
-            stack.extend(pins[input_pin] for input_pin in library_cell["inputs"] if input_pin in pins)
-        self._protected_key = key
-        self._protected = cone
-        return cone
-
-    # ------------------------------------------------------------
-    # The cap
-    # ------------------------------------------------------------
-    def build(self, clock_flop, scan_enable):
-        terms = self.terms
-        mask = self.mask
-
-        # CTRL[11:8] register
-        reset_n = self.source(self.flop_values[self.registers.index[("reset_n", None)]], True, "reset_n")
-        valid = self.source(self.values["cfg_valid"], True, "cfg_valid")
-        write = self.source(self.values["cfg_write"], True, "cfg_write")
-        address = [self.source(self.values[f"cfg_addr[{bit}]"], True, f"cfg_addr[{bit}]") for bit in range(6)]
-        address_low = self.cell("NOR3x1_ASAP7_75t_L", {"A": address[0], "B": address[1], "C": address[2]})
-        address_high = self.cell("NOR3x1_ASAP7_75t_L", {"A": address[3], "B": address[4], "C": address[5]})
-        ctrl = self.cell("AND2x2_ASAP7_75t_L", {"A": address_low, "B": address_high})
-        load = self.cell("AND4x1_ASAP7_75t_L", {"A": reset_n, "B": valid, "C": write, "D": ctrl})
-        no_write = self.cell("NAND3x1_ASAP7_75t_L", {"A": valid, "B": write, "C": ctrl})
-        hold = self.cell("AND2x2_ASAP7_75t_L", {"A": reset_n, "B": no_write})
-        read_ctrl = self.cell("AND2x2_ASAP7_75t_L", {"A": reset_n, "B": ctrl})
-
-        clock_net = self.netlist.cells[clock_flop][1]["CLK"]
-        cap_n, cap = [], []
-        flops = []
-        for bit in range(4):
-            name = self.flop_names[bit]
-            qn = self.net()
-            cap_n.append(qn)
-            flops.append(name)
-            self.cells.append((name, FLOP, {"CLK": clock_net, "SE": scan_enable, "QN": qn}))
-        for bit in range(4):
-            cap.append(self.cell(INV, {"A": cap_n[bit]}))
-        for bit in range(4):
-            data = self.source(self.values[f"cfg_wdata[{8 + bit}]"], True, f"cfg_wdata[{8 + bit}]")
-            next_value = self.cell("AO22x1_ASAP7_75t_L", {"A1": load, "A2": data, "B1": hold, "B2": cap[bit]})
-            for index, (name, master, pins) in enumerate(self.cells):
-                if name == flops[bit]:
-                    pins["D"] = next_value
-
-        # read data of CTRL[11:8]
-        for bit in range(4):
-            register = self.registers.flop("cfg_rdata", 8 + bit)
-            master, pins = self.netlist.cells[register]
-            old = pins["D"]
-            new = self.cell("AO21x1_ASAP7_75t_L", {"A1": read_ctrl, "A2": cap[bit], "B": old})
-            self.moves.append((register, "D", old, new))
-
-        # cap decodes
-        cap_one = self.cell("AND4x1_ASAP7_75t_L", {"A": cap[0], "B": cap_n[1], "C": cap_n[2], "D": cap_n[3]})
-        low_odd = self.cell("XOR2x2_ASAP7_75t_L", {"A": cap[0], "B": cap[1]})
-        low_any = self.cell("OR2x2_ASAP7_75t_L", {"A": cap[0], "B": cap[1]})
-        cap_one_two = self.cell("AND3x1_ASAP7_75t_L", {"A": cap_n[2], "B": cap_n[3], "C": low_odd})
-        cap_one_three = self.cell("AND3x1_ASAP7_75t_L", {"A": cap_n[2], "B": cap_n[3], "C": low_any})
-
-        self.cap_open, self.cap_full, self.cap_turn = {}, {}, {}
-        self.pending_replace = []
-
-        # open entry, one lookup at a time
-        # position = view_total + rank wraps at 32, as in the RTL. Against
-        # the cap, position < cap when p[4] is low and p[3:0] + ~cap + 1
-        # has no carry out, and position <= cap when p[3:0] + ~cap has none.
-        cap_set = self.cell("OR4x1_ASAP7_75t_L", {"A": cap[0], "B": cap[1], "C": cap[2], "D": cap[3]})
-        for q in range(NUM_PORTS):
-            others = [r for r in range(NUM_PORTS) if r != q]
-            earlier = [self.source(terms["earlier_same"][q][r], True, f"earlier_same[{q}][{r}]") for r in others]
-            total = [self.flop_values[self.registers.flop("view_total", q * 5 + bit)] for bit in range(5)]
-            total_n = [self.source(~value & mask, True, f"~view_total[{q}][{bit}]") for bit, value in enumerate(total)]
-            total_p = {bit: self.source(total[bit], True, f"view_total[{q}][{bit}]") for bit in (2, 3)}
-
-            rank_0_n, rank_1_n = self.cell("FAx1_ASAP7_75t_L", {"A": earlier[0], "B": earlier[1], "CI": earlier[2]},
-                                           ("SN", "CON"))
-            position = [self.cell("XOR2x2_ASAP7_75t_L", {"A": total_n[0], "B": rank_0_n})]
-            carry_1_n = self.cell("OR2x2_ASAP7_75t_L", {"A": total_n[0], "B": rank_0_n})
-            bit_1, carry = self.cell("FAx1_ASAP7_75t_L", {"A": total_n[1], "B": rank_1_n, "CI": carry_1_n},
-                                     ("SN", "CON"))
-            position.append(bit_1)
-            for bit in (2, 3):
-                position.append(self.cell("XNOR2x2_ASAP7_75t_L", {"A": total_n[bit], "B": carry}))
-                carry = self.cell("AND2x2_ASAP7_75t_L", {"A": total_p[bit], "B": carry})
-            position.append(self.cell("XNOR2x2_ASAP7_75t_L", {"A": total_n[4], "B": carry}))
-
-            carry_less = self.cell("OR2x2_ASAP7_75t_L", {"A": position[0], "B": cap_n[0]})
-            carry_equal = self.cell("AND2x2_ASAP7_75t_L", {"A": position[0], "B": cap_n[0]})
-            for bit in (1, 2, 3):
-                carry_less = self.cell("MAJx2_ASAP7_75t_L", {"A": position[bit], "B": cap_n[bit], "C": carry_less})
-                carry_equal = self.cell("MAJx2_ASAP7_75t_L", {"A": position[bit], "B": cap_n[bit], "C": carry_equal})
-            cap_open = self.cell("OAI21x1_ASAP7_75t_L", {"A1": position[4], "A2": carry_less, "B": cap_set})
-            cap_full = self.cell("OA21x2_ASAP7_75t_L", {"A1": position[4], "A2": carry_less, "B": cap_set})
-            rank_any = self.cell("NAND2x1_ASAP7_75t_L", {"A": rank_0_n, "B": rank_1_n})
-            over = self.cell("OR2x2_ASAP7_75t_L", {"A": position[4], "B": carry_equal})
-            cap_turn = self.cell("NAND3x1_ASAP7_75t_L", {"A": cap_set, "B": rank_any, "C": over})
-
-            self.cap_open[q] = cap_open
-            self.cap_full[q] = cap_full
-            self.cap_turn[q] = cap_turn
-
-        # new entry, one pair at a time
-        # ~below = cap == 1 | cap in 1..2 & one joined | cap in 1..3 & two joined
-        for q in range(NUM_PORTS):
-            for a in range(NUM_PORTS):
-                if a == q:
+    def _propagate(self, seen, carried, choose):
+        """Revision A's cells in order, each net taking the value chosen from
+        what its patched inputs give."""
+        netlist, mask = self.a, self.mask
+        for position, name in enumerate(netlist._order):
+            master, pins = netlist.cells[name]
+            cell = netlist.library.cells[master]
+            inputs = {pin: seen.get(pins.get(pin), 0) for pin in cell["inputs"]}
+            for pin, function in cell["outputs"].items():
+                net = pins.get(pin)
+                if net is None or net in netlist.held:
                     continue
-                others = [r for r in range(NUM_PORTS) if r not in (q, a)]
-                pins = []
-                for r in others:
-                    pins.append(self.source(terms["earlier_same"][q][r], True, f"earlier_same[{q}][{r}]"))
-                    pins.append(self.source(terms["ahead"][r][a], True, f"ahead[{r}][{a}]"))
-                one = self.cell("AO22x1_ASAP7_75t_L", {"A1": pins[0], "A2": pins[1], "B1": pins[2], "B2": pins[3]})
-                two = self.cell("AND4x1_ASAP7_75t_L", {"A": pins[0], "B": pins[1], "C": pins[2], "D": pins[3]})
-                below = self.cell("AOI221x1_ASAP7_75t_L", {"A1": cap_one_two, "A2": one, "B1": cap_one_three,
-                                                           "B2": two, "C": cap_one})
-                path = self.source(terms["new_path"][q][a], True, f"new_path[{q}][{a}]")
-                path_b = self.cell("AND2x2_ASAP7_75t_L", {"A": path, "B": below})
-                self.pending_replace.append((terms["new_path"][q][a], path_b, f"new_path[{q}][{a}]"))
+                carried[net] = netlist._evaluate(function, inputs, mask)
+                seen[net] = choose(net, carried[net], position)
 
-        # loads move last, so that the cap's own inputs stay where they are
-        families = self.open_entry_families()
-        carriers = 0
-        for value, new, what in self.pending_replace:
-            carriers += self.replace(value, new, what)
-        return flops, carriers, families
+    def sinks(self):
+        """Flop, clock gate and macro inputs and output ports still wrong."""
+        a, b = self.a, self.b
+        wrong = []
+        for name, (master, pins) in a.cells.items():
+            cell = a.library.cells.get(master)
+            if cell is not None and not (cell["state"] or cell["gate"]):
+                continue
+            outputs = cell["outputs"] if cell else a.outputs.get(master, [])
+            reference = b.cells[name][1]
+            for pin, net in pins.items():
+                if pin in outputs or pin in ("CLK", "GCLK"):
+                    continue
+                wanted = self.values_b.get(reference.get(pin), 0)
+                if self.seen.get(net, 0) != wanted:
+                    wrong.append((name, pin, net, wanted))
+        for net, kind in a.ports.items():
+            if kind == "OUTPUT" and self.seen.get(net, 0) != self.values_b.get(net, 0):
+                raise RuntimeError(f"output port {net} differs")
+        return wrong
 
     # ------------------------------------------------------------
-    # Open entry: every product of the loop's terms
+    # New drivers
     # ------------------------------------------------------------
-    # Synthesis merges hit_open and want_new into their loads, so the nets
-    # that carry them are not their only uses. Lookup q's outcome is
-    # valid[q] and the open test (open_ok[q] or its complement) and the
-    # clear test of each earlier lookup r (clear[q][r] = ~earlier_same[q][r]
-    # | open_ok[r]). Revision B is revision A with open_ok[q] replaced by
-    # open_ok[q] & cap_open[q] where it meets valid[q] or a clear test of
-    # q, and every clear test of q gated by cap_turn[q]. Each net that
-    # carries such a product is rebuilt that way. A bare open_ok[q] also
-    # feeds the clear tests of later lookups, so it keeps its value.
-    def open_entry_families(self):
-        terms = self.terms
-        mask = self.mask
-        count = 0
-        for q in range(NUM_PORTS):
-            others = [r for r in range(NUM_PORTS) if r != q]
-            open_ok = terms["open_ok"][q]
-            clear = {r: (~terms["earlier_same"][q][r] | terms["open_ok"][r]) & mask for r in others}
-            leads = [("valid", terms["valid"][q], None)]
-            leads += [(f"earlier_same[{later}][{q}]", terms["earlier_same"][later][q], later) for later in others]
-            leads.append(("", mask, None))
-            for lead_name, lead, later in leads:
-                for test in ("open", "closed", ""):
-                    for size in range(len(others) + 1):
-                        for subset in itertools.combinations(others, size):
-                            if not lead_name and not subset:
-                                continue
-                            if not test and not subset:
-                                continue
-                            # earlier_same[later][q] & ~open_ok[q] is the
-                            # complement of a clear test of the later lookup
-                            if later is not None and test == "closed" and not subset:
-                                continue
-                            value = lead
-                            if test == "open":
-                                value &= open_ok
-                            elif test == "closed":
-                                value &= ~open_ok & mask
-                            for r in subset:
-                                value &= clear[r]
-                            if value in (0, mask):
-                                continue
-                            true, false = self.carriers(value)
-                            if not true and not false:
-                                continue
-                            new = self.family_net(q, value, lead_name, lead, test, subset, clear)
-                            self.pending_replace.append((value, new, f"{lead_name}&{test}&{subset}[{q}]"))
-                            count += 1
-        return count
+    def build(self, clock, scan_enable):
+        self.available = collections.defaultdict(list)
+        self.level = {}
+        self.cost_memo = {}
+        for net, value in self.seen.items():
+            self.available[self.carried[net] if net in self.renew else value].append((self.position.get(net, -1), net))
 
-    def family_net(self, q, value, lead_name, lead, test, subset, clear):
-        current = self.source(value, True, f"family of lookup {q}")
-        if test == "open":
-            return self.cell("AND2x2_ASAP7_75t_L", {"A": current, "B": self.cap_open[q]})
-        if test == "closed":
-            # closed or over the cap
-            parts = [self.source(self.terms["open_ok"][q], True, f"open_ok[{q}]")]
-            if lead_name:
-                parts.append(self.source(lead, True, lead_name))
-            parts += [self.clear_net(q, r, clear[r]) for r in subset]
-            parts.append(self.cap_full[q])
-            over = self.and_tree(parts)
-            current = self.cell("OR2x2_ASAP7_75t_L", {"A": current, "B": over})
-        return self.cell("AND2x2_ASAP7_75t_L", {"A": current, "B": self.cap_turn[q]}) if subset else current
+        # CTRL[11:8] flops on the clock leaf of merge_en
+        flops = []
+        for bit, name in enumerate(self.cap_flops):
+            data_n = f"{PREFIX}_cap_n{bit}"
+            self.available[~self.flops_b[name] & self.mask].append((-1, data_n))
+            flops.append([name, FLOP, {"CLK": clock, "SE": scan_enable, "QN": data_n}])
 
-    def clear_net(self, q, r, value):
-        key = ("clear", q, r)
-        if key not in self.inverted:
-            earlier_n = self.source(~self.terms["earlier_same"][q][r] & self.mask, True, f"~earlier_same[{q}][{r}]")
-            open_r = self.source(self.terms["open_ok"][r], True, f"open_ok[{r}]")
-            self.inverted[key] = self.cell("OR2x2_ASAP7_75t_L", {"A": earlier_n, "B": open_r})
-        return self.inverted[key]
+        for net in sorted(self.renew, key=lambda item: self.position[item]):
+            new = self.realize(self.renew[net], self.position[net])
+            for cell_name, pin in self.a.loads.get(net, []):
+                self.moves.append((cell_name, pin, net, new))
+        for cell_name, pin, net, wanted in self.sinks():
+            self.moves.append((cell_name, pin, net, self.realize(wanted, float("inf"))))
+        for name, master, pins in flops:
+            pins["D"] = self.realize(self.values_b[self.b.cells[name][1]["D"]], float("inf"))
+            self.cells.append((name, master, pins))
 
-    def and_tree(self, nets):
-        while len(nets) > 1:
-            group, nets = nets[:4], nets[4:]
-            master = {2: "AND2x2_ASAP7_75t_L", 3: "AND3x1_ASAP7_75t_L", 4: "AND4x1_ASAP7_75t_L"}[len(group)]
-            pins = dict(zip("ABCD", group))
-            nets.append(self.cell(master, pins))
-        return nets[0]
+    def _found(self, value, limit):
+        best = None
+        for position, net in self.available.get(value, []):
+            if position < limit and (best is None or position < best[0]):
+                best = (position, net)
+        return best
+
+    def _options(self, value):
+        for inverted in (False, True):
+            wanted = (~value & self.mask) if inverted else value
+            for net in self.drivers.get(wanted, [])[:6]:
+                yield inverted, net
+
+    def _inputs(self, net):
+        cell_name, pin = self.b.driver[net]
+        master, pins = self.b.cells[cell_name]
+        library_cell = self.b.library.cells[master]
+        return master, pin, [(input_pin, pins[input_pin]) for input_pin in library_cell["inputs"] if input_pin in pins]
+
+    def cost(self, value, limit):
+        """New cells needed for a net with the value, ahead of position limit."""
+        if self._found(value, limit):
+            return 0
+        if self._found(~value & self.mask, limit):
+            return 1
+        key = (value, limit)
+        if key not in self.cost_memo:
+            self.cost_memo[key] = UNREACHABLE
+            best = UNREACHABLE
+            for inverted, net in self._options(value):
+                total = 1 + inverted
+                for input_pin, input_net in self._inputs(net)[2]:
+                    total += self.cost(self.values_b[input_net], limit)
+                    if total >= best:
+                        break
+                best = min(best, total)
+            self.cost_memo[key] = best
+        return self.cost_memo[key]
+
+    def realize(self, value, limit):
+        found = self._found(value, limit)
+        if found:
+            return found[1]
+        found = self._found(~value & self.mask, limit)
+        if found:
+            return self.cell(INV, {"A": found[1]}, "Y", value, found[0])
+        if self.cost(value, limit) >= UNREACHABLE:
+            raise RuntimeError("no revision B logic for a renewed net")
+        choices = []
+        for inverted, net in self._options(value):
+            total = 1 + inverted + sum(self.cost(self.values_b[input_net], limit) for _, input_net in self._inputs(net)[2])
+            choices.append((total, inverted, net))
+        total, inverted, net = min(choices, key=lambda choice: choice[0])
+        master, output, inputs = self._inputs(net)
+        pins, level = {}, -1
+        for input_pin, input_net in inputs:
+            pins[input_pin] = self.realize(self.values_b[input_net], limit)
+            level = max(level, self.level.get(pins[input_pin], self.position.get(pins[input_pin], -1)))
+        new = self.cell(master, pins, output, self.values_b[net], level)
+        if inverted:
+            new = self.cell(INV, {"A": new}, "Y", value, level)
+        return new
+
+    def cell(self, master, inputs, output, value, level):
+        self.count += 1
+        net = f"{PREFIX}_n{self.count}"
+        pins = dict(inputs)
+        pins[output] = net
+        self.cells.append((f"{PREFIX}_g{self.count}", master, pins))
+        self.available[value].append((level, net))
+        self.level[net] = level
+        return net
 
 
 # ------------------------------------------------------------
@@ -354,7 +315,7 @@ def apply_to_json(data, patch):
 
 
 def compare(netlist, reference, width, seed, override=None):
-    """Flops and output ports whose next values differ, over random cycles."""
+    """Flops, macro inputs and output ports that differ, over random cycles."""
     values, flop_values, mask = netlist.simulate(width, seed, override)
     reference_values, reference_flops, _ = reference.simulate(width, seed, override)
     next_values = netlist.next_values(values, flop_values, mask)
@@ -365,49 +326,121 @@ def compare(netlist, reference, width, seed, override=None):
             differ.append((name, "missing"))
         elif next_values[name] != reference_next[name]:
             differ.append((name, bin(next_values[name] ^ reference_next[name]).count("1")))
+    for name, (master, pins) in sorted(reference.cells.items()):
+        if master in reference.library.cells:
+            continue
+        outputs = reference.outputs.get(master, [])
+        ours = netlist.cells.get(name, (None, {}))[1]
+        for pin, net in pins.items():
+            if pin not in outputs and values.get(ours.get(pin)) != reference_values.get(net):
+                differ.append((f"{name}/{pin}", "macro"))
     for net, kind in sorted(reference.ports.items()):
         if kind == "OUTPUT" and values.get(net) != reference_values.get(net):
             differ.append((net, "port"))
     return differ
 
 
+def failing_cycles(netlist, reference, width, seed, names):
+    """Input values of each cycle in which some flop differs."""
+    values, flop_values, mask = netlist.simulate(width, seed)
+    reference_values, reference_flops, _ = reference.simulate(width, seed)
+    ours = netlist.next_values(values, flop_values, mask)
+    theirs = reference.next_values(reference_values, reference_flops, mask)
+    differ = 0
+    for name in theirs:
+        if name in ours:
+            differ |= ours[name] ^ theirs[name]
+    cycles = [cycle for cycle in range(width) if differ >> cycle & 1]
+    words = {name: random.Random(f"{seed}/{name}").getrandbits(width) for name in names}
+    return [{name: word >> cycle & 1 for name, word in words.items()} for cycle in cycles[:4]]
+
+
 # ------------------------------------------------------------
 # Rehearsal on the synthesized netlists
 # ------------------------------------------------------------
-# The cap is added to revision A's synthesized netlist and every register
-# and output is compared with revision B's synthesized netlist over random
-# cycles (random register states, ports and memory outputs).
-def rehearse(library_dir, netlist_a, netlist_b, report, width=2048, seeds=(11, 12, 13)):
-    import netsim
+# The cap is added to revision A's synthesized netlist, and every register,
+# macro input and output is compared with revision B's synthesized netlist,
+# over random cycles and by an equivalence proof with the registers paired
+# by name. A witness of either check joins the patterns and the patch is
+# built again. The witnesses are kept beside the report, so that a later
+# run starts from them.
+def rehearse(library_dir, netlist_a, netlist_b, report, width=2048, seeds=(11, 12, 13, 14, 15, 16),
+             pattern_width=65536, rounds=80):
     library = netsim.Library(library_dir)
     revision_a = netsim.Netlist(netlist_a, library, held={"scan_en": 0})
     revision_b = netsim.Netlist(netlist_b, library, held={"scan_en": 0})
-    flop_names = sorted(name for name in revision_b.flops if "waiter_cap" in name)
+    cap_flops = sorted(name for name in revision_b.flops if "waiter_cap" in name)
+    zero = {name: 0 for name in cap_flops}
+    lines = []
 
-    # with the cap held at zero, the two revisions must agree unpatched
-    zero = {name: 0 for name in flop_names}
-    baseline = [item for item in compare(revision_a, revision_b, width, seeds[0], zero) if item[0] not in zero]
+    # with the cap at zero the two revisions must agree unpatched, and with
+    # the cap free they must not
+    baseline = sum(len([item for item in compare(revision_a, revision_b, width, seed, zero) if item[0] not in zero])
+                   for seed in seeds)
+    miter = equivalence.Miter(revision_a, revision_b, {f"flop {name}": 0 for name in cap_flops})
+    baseline_proof = miter.differ()
+    control = equivalence.Miter(revision_a, revision_b).witness()
+    lines.append(f"cap at zero      {baseline} points differ over {len(seeds)} seeds, "
+                 f"{len(baseline_proof)} by proof (revision A unpatched)")
+    lines.append(f"cap free         revision A unpatched {'differs' if control else 'agrees, so the proof is broken'}")
+    failed = baseline + len(baseline_proof) + (0 if control else 1)
 
-    values, flop_values, mask = revision_a.simulate(131072, 3)
-    patch = Patch(revision_a, values, flop_values, mask, flop_names)
-    flops, carriers, families = patch.build(patch.registers.flop("merge_en"), "scan_en")
+    # patch, check, add witnesses
+    names = free_inputs(revision_a) | free_inputs(revision_b)
+    patterns = Patterns(names, pattern_width)
+    stored = report + ".witnesses.json"
+    if os.path.exists(stored):
+        with open(stored) as handle:
+            for witness in json.load(handle):
+                patterns.add(witness)
     with open(netlist_a) as handle:
-        patched = apply_to_json(json.load(handle), patch)
+        data = json.load(handle)
+    clock = revision_a.cells[match_signals.Registers(revision_a.flops).flop("merge_en")][1]["CLK"]
     patched_path = report + ".netlist.json"
-    with open(patched_path, "w") as handle:
-        json.dump(patched, handle)
-    revision_e = netsim.Netlist(patched_path, library, held={"scan_en": 0})
-    lines = [f"cells added      {len(patch.cells)}",
-             f"loads moved      {len(patch.moves)}",
-             f"nets rebuilt     {carriers} ({families} products of the open-entry terms)"]
-    lines.append(f"cap at zero      {len(baseline)} registers or outputs differ, revision A unpatched")
-    failed = len(baseline)
+    for round_index in range(rounds):
+        start = time.time()
+        words, total_width = patterns.words()
+        patch = Patch(revision_a, revision_b, words, total_width, cap_flops)
+        patch.plan()
+        patch.build(clock, "scan_en")
+        with open(patched_path, "w") as handle:
+            json.dump(apply_to_json(data, patch), handle)
+        revision_e = netsim.Netlist(patched_path, library, held={"scan_en": 0})
+        witnesses = []
+        for seed in seeds:
+            witnesses += failing_cycles(revision_e, revision_b, width, seed, names)[:1]
+        if not witnesses:
+            witnesses = equivalence.Miter(revision_e, revision_b).witnesses(4)
+        print(f"round {round_index}: {len(patch.cells)} cells, {len(patch.renew)} nets renewed, "
+              f"{len(witnesses)} witnesses, {time.time() - start:.0f} s", flush=True)
+        if not witnesses:
+            break
+        for witness in witnesses:
+            patterns.add(witness)
+        with open(stored, "w") as handle:
+            json.dump(patterns.witnesses, handle)
+
+    # final checks
+    lines.append(f"cells added      {len(patch.cells)}")
+    lines.append(f"loads moved      {len(patch.moves)}")
+    lines.append(f"nets renewed     {len(patch.renew)}")
+    lines.append(f"witnesses        {len(patterns.witnesses)} ({round_index + 1} rounds)")
     for seed in seeds:
-        differ = [item for item in compare(revision_e, revision_b, width, seed) if item[0] not in flops]
+        differ = compare(revision_e, revision_b, width, seed)
         failed += len(differ)
-        lines.append(f"seed {seed:<4d}        {len(differ)} registers or outputs differ in {width} cycles")
+        lines.append(f"seed {seed:<4d}        {len(differ)} registers, macro inputs or outputs differ in {width} cycles")
         for name, count in differ[:20]:
             lines.append(f"    {name}  {count}")
+    miter = equivalence.Miter(revision_e, revision_b)
+    differ = miter.differ()
+    failed += len(differ) + len(miter.missing)
+    lines.append(f"proof            {len(differ)} registers, macro inputs or outputs differ, "
+                 f"{len(miter.points)} compared, {len(miter.missing)} unpaired")
+    for name in sorted(differ)[:20]:
+        lines.append(f"    {name}")
+    if len(patch.cells) > CELL_LIMIT:
+        failed += 1
+    lines.append(f"size             {len(patch.cells)} cells added, at most {CELL_LIMIT} allowed")
     lines.append("result           " + ("FAIL" if failed else "PASS"))
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -416,5 +449,4 @@ def rehearse(library_dir, netlist_a, netlist_b, report, width=2048, seeds=(11, 1
 
 
 if __name__ == "__main__":
-    import sys
     sys.exit(rehearse(*sys.argv[1:5]))

@@ -59,6 +59,7 @@ P17    rdc_chan, rebuilt on 6 thr.  detail rt   -7.3      n/a        +2.8    n/a
 P17    rdc_chan, rebuilt on 6 thr.  sign-off    +19.5     0.0        +6.7    n/a       0      8,603
 P17    rdc_top, rebuilt             CTS         -1.6      n/a        +6.6    n/a       n/a    81,728
 P17    rdc_top, rebuilt             global rt   -117.7    n/a        -91.1   0         n/a    83,490
+E2     rdc_chan_b, exact patch      rehearsal   n/a       n/a        n/a     n/a       n/a    2,448 (cells)
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -74,4 +75,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p15_top_route_clock_wires.rst`` (P15: both levels again, the top's detailed route and ECO stage, its clock on routed wires),
 ``p16_top_first_full_pass.rst`` (P16: the top with the chain and scan-gate fixes, lost in its detailed route),
 ``e1_revision_b_gates.rst`` (E1: revision B's cap as gates on revision A, rehearsed on the synthesized netlists),
-``p17_rebuild_after_machine_loss.rst`` (P17: both levels from an empty build folder after the machine loss; the partition's sign-off excerpt is ``p17_rdc_chan_signoff.txt``).
+``p17_rebuild_after_machine_loss.rst`` (P17: both levels from an empty build folder after the machine loss; the partition's sign-off excerpt is ``p17_rdc_chan_signoff.txt``),
+``e2_revision_b_exact.rst`` (E2: revision B's cap as an exact gate patch, proved against revision B's netlist).
