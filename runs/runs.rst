@@ -60,6 +60,12 @@ P17    rdc_chan, rebuilt on 6 thr.  sign-off    +19.5     0.0        +6.7    n/a
 P17    rdc_top, rebuilt             CTS         -1.6      n/a        +6.6    n/a       n/a    81,728
 P17    rdc_top, rebuilt             global rt   -117.7    n/a        -91.1   0         n/a    83,490
 E2     rdc_chan_b, exact patch      rehearsal   n/a       n/a        n/a     n/a       n/a    2,448 (cells)
+P18    rdc_top, busy registers      CTS         -423.4    -2,023.9   +8.2    n/a       n/a    81,913
+P18    rdc_top, busy registers      global rt   -89.9     -25,001.3  -138.1  0         n/a    83,682
+P18b   rdc_top, one-hot pick        CTS         -55.7     -6,963.1   +9.7    n/a       n/a    82,054
+P18b   rdc_top, one-hot pick        global rt   -86.7     -975.1     -210.2  0         n/a    83,666
+P18c   rdc_top, token registers     CTS         -724.0    -3,676.8   +5.5    n/a       n/a    82,152
+P18c   rdc_top, token registers     global rt   n/a       n/a        n/a     0         n/a    n/a
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -76,4 +82,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p16_top_first_full_pass.rst`` (P16: the top with the chain and scan-gate fixes, lost in its detailed route),
 ``e1_revision_b_gates.rst`` (E1: revision B's cap as gates on revision A, rehearsed on the synthesized netlists),
 ``p17_rebuild_after_machine_loss.rst`` (P17: both levels from an empty build folder after the machine loss; the partition's sign-off excerpt is ``p17_rdc_chan_signoff.txt``),
-``e2_revision_b_exact.rst`` (E2: revision B's cap as an exact gate patch, proved against revision B's netlist).
+``e2_revision_b_exact.rst`` (E2: revision B's cap as an exact gate patch, proved against revision B's netlist),
+``p18_return_engine_registers.rst`` (P18, P18b and P18c: registers in the return engines' pick; the CTS rows' WNS of P18 and P18c is a scan link from a port, and their functional figures are in the record).

@@ -51,9 +51,15 @@ since the causes below need fixing first.
 
 The top's timing misses have three known causes:
 
-- the return engines' round-robin pick drives the partitions'
-  `ret_read_entry` through logic with no register between
-  (-172.9 ps before the global route's repair, -118.0 ps after it, run P16);
+- the return engines' round-robin pick drove the partitions'
+  `ret_read_entry` from the engines' stage comparison and the crossbar's
+  tokens with no register between (-117.7 ps after the global route's
+  repair, run P17). Run P18 registers the busy flags and the tokens beside
+  each engine and forms the pick one-hot, which keeps every cycle's
+  behaviour (see the specification's RTL freeze table). The global route
+  then reads -89.9 and -86.7 ps after its repair (runs P18 and P18b), and
+  the next worst path is the request and grant loop between the partitions'
+  list registers, the crossbar and the engines' entry flags;
 - the clock tree's branches between the staging SRAMs and under the
   partitions arrive up to 172 ps later on routed wires than on the tree
   stage's estimate, which no repair before the detailed route sees (hold
@@ -74,7 +80,8 @@ fails. Synthesis merged the match loop's terms into their loads, and the
 patch copies revision B's cells net by net. Revision B has no layout yet.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
-section).
+section). Three changes since then, all in the top's return engines and
+crossbar for run P18, are listed there with their reasons.
 
 ## Targets and results
 
@@ -86,7 +93,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14, P15, P17 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix) | P9, P10, P11, P13, P14, P15, P16, P17 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers) | P9, P10, P11, P13, P14, P15, P16, P17, P18 |
 | Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free) | P9, P10, P13, P14, P15 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
@@ -121,7 +128,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | `rtl/` | SystemVerilog RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | self-checking benches of both levels, the behavioural memory models and the scan shift simulation |
 | `model/` | Python reference model and the two Murphi protocol models |
-| `formal/` | proof that the four-lookup match unit equals four single lookups in order |
+| `formal/` | proof that the four-lookup match unit equals four single lookups in order, and the return engine's one-hot pick proof |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, macro and pin placement, taps, power grid, placement, scan, clock tree, routing, fill and GDS scripts |
 | `checks/` | four-state simulation of both levels and self-tests of the floorplan check |
@@ -145,6 +152,7 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the four-state simulation, the flow of `rdc_chan` through placement, the floorplan check, and `signoff run --early` on both levels |
 | `make formal` | the match unit proof |
+| `make formal-pick` | the return engine's one-hot pick against the priority chain it replaced (both read from the history) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make chan-place`, `make top-place` | the flow of one level through placement |
 | `make chan-gds`, `make top-gds` | the flow of one level through routing, fill and GDS |
@@ -152,7 +160,7 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 | `make chan-views-check` | the partition views written from its last stage against the delivered ones in `views/` |
 | `make -j 2 chan-gds top-gds CHAN_VIEW_SOURCE=delivered` | both levels side by side on a clean machine, the top against the delivered partition views |
 | `make timing-clock-route` | the top's register clock arrivals on the tree stage's estimate against a global route of the tree database (a measurement) |
-| `make eco-b-rehearsal` | revision B synthesized, its cap added as gates to revision A's synthesized netlist, and every register compared with revision B over random cycles |
+| `make eco-b-rehearsal` | revision B synthesized, its cap added as gates to revision A's synthesized netlist, every register, macro input and output compared with revision B over random cycles and by proof, and the patch's size held to 200 cells |
 | `make own-checks` | four-state simulation, floorplan check self-tests, flat timing and skew (`make timing`), scan shift of the final netlists (`make scan`) |
 
 Results go to `build/`, which is not committed. Each flow stage reruns when the
