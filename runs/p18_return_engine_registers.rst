@@ -96,7 +96,7 @@ functional constraints for setup.
 =========================================  =========  =========  =========  =========
 Figure                                     P17        P18        P18b       P18c
 =========================================  =========  =========  =========  =========
-Setup before the setup repair (ps)         -172.9     -221.3     -133.0     n/a
+Setup before the setup repair (ps)         -172.9     -221.3     -133.0     -295.3
 Setup after the setup repair (ps)          -117.7     -89.9      -86.7      n/a
 Failing endpoints after it                 n/a        875        48         n/a
 Total negative slack after it (ps)         n/a        -25,001    -975       n/a
@@ -132,11 +132,16 @@ the test ports free, from ``u_return0/record_include[4]`` into
 routed wires, as in runs P15 and P17. That hold is left to the ECO stage's
 repair on the routed database.
 
-Run P18c's global route was still in the slew repair after its first route
-when this record was written (the first route itself read -2,942.2 ps with
-the test ports free, ``scan_en`` among them), so its setup after the
-repair is not known yet. Judged at the tree stage, it is the best of the
-three, and its RTL is the one on main.
+Run P18c's global route was still in its setup repair when this record
+was written. Before that repair it read -295.3 ps over 1,540 endpoints,
+worst at ``u_return3/token[3]``'s D input: the token register takes the
+crossbar's next grant state, which follows the arbitration, and so the
+wire between the crossbar and the engine now lies behind the arbitration
+instead of in front of the pick. Judged at the tree stage, run P18c is the
+best of the three (-17.8 ps), and its RTL is the one on main, but on the
+route's parasitics it starts 162 ps worse than run P18b. Whether the token
+register stays is decided by run P18c's figure after its repair; if it
+does not beat run P18b's -86.7 ps, the register should come out again.
 
 
 Scan links from the ports

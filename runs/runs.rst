@@ -65,7 +65,7 @@ P18    rdc_top, busy registers      global rt   -89.9     -25,001.3  -138.1  0  
 P18b   rdc_top, one-hot pick        CTS         -55.7     -6,963.1   +9.7    n/a       n/a    82,054
 P18b   rdc_top, one-hot pick        global rt   -86.7     -975.1     -210.2  0         n/a    83,666
 P18c   rdc_top, token registers     CTS         -724.0    -3,676.8   +5.5    n/a       n/a    82,152
-P18c   rdc_top, token registers     global rt   n/a       n/a        n/a     0         n/a    n/a
+P18c   rdc_top, token registers     global rt   -295.3    -240,459   n/a     0         n/a    before repair
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),

@@ -59,7 +59,11 @@ The top's timing misses have three known causes:
   behaviour (see the specification's RTL freeze table). The global route
   then reads -89.9 and -86.7 ps after its repair (runs P18 and P18b), and
   the next worst path is the request and grant loop between the partitions'
-  list registers, the crossbar and the engines' entry flags;
+  list registers, the crossbar and the engines' entry flags. The token
+  registers (run P18c, the RTL on main) met the token path at the tree
+  stage, but moved the crossbar's wire behind its arbitration: the global
+  route read -295.3 ps before its repair, whose result was not in when this
+  was written;
 - the clock tree's branches between the staging SRAMs and under the
   partitions arrive up to 172 ps later on routed wires than on the tree
   stage's estimate, which no repair before the detailed route sees (hold
