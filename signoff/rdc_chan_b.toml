@@ -1,7 +1,7 @@
 # ============================================================
 # rdc_chan_b.toml : sign-off of the partition with the waiter cap
 # ============================================================
-include = "signoff/rdc_chan.limits.toml"
+include = "signoff/rdc_chan_b.limits.toml"
 name    = "rdc_chan_b"
 design  = "designs/rdc_chan_b.json"
 
@@ -13,11 +13,23 @@ gds   = "build/rdc_chan_b/final.gds"
 # ------------------------------------------------------------
 # ECO start
 # ------------------------------------------------------------
-# Revision B is an ECO on revision A's routed partition, so the pins and
-# the outline must not move.
+# The specification's limits keep the pins, pin order, outline, placement
+# and clock tree of revision A's routed partition. Revision B has no routed
+# ECO yet, so the exceptions come from the rehearsal's patch on the
+# synthesized netlists (make eco-b-rehearsal, run E2), not from a routed
+# ECO. That patch adds the four cap registers on the clock leaf of merge_en
+# and removes no start cell (the 624 cells whose nets it drives anew stay,
+# without a load). It is not placed, so the cells that the routed ECO moves
+# are not known yet.
 [frozen]
-start = "build/rdc_chan/eco.odb"
-keep  = ["pins", "outline"]
+start  = "build/rdc_chan/eco.odb"
+except = [
+  "u_regs.waiter_cap[0]$_SDFFE_PN0P_",
+  "u_regs.waiter_cap[1]$_SDFFE_PN0P_",
+  "u_regs.waiter_cap[2]$_SDFFE_PN0P_",
+  "u_regs.waiter_cap[3]$_SDFFE_PN0P_",
+]
+reason = "the waiter cap registers (CTRL[11:8]) are new flops on the existing clock leaf of merge_en, named as in revision B's netlist"
 
 # ------------------------------------------------------------
 # Modes

@@ -76,12 +76,17 @@ sign-off's extraction when `ECO_REPAIR = 1`. On run P15 it took setup to
 run to its end, so the stage runs with the repairs off (run P16's record).
 
 Revision B (the waiter cap) exists as an RTL patch with its own bench and
-proof (run T1). Its ECO as gates on revision A is rehearsed on the
-synthesized netlists (`make eco-b-rehearsal`, run E2). An equivalence proof
-finds it equal to revision B's netlist on all 6,635 registers, macro inputs
-and outputs, but it adds 2,448 cells against at most 200, so the rehearsal
-fails. Synthesis merged the match loop's terms into their loads, and the
-patch copies revision B's cells net by net. Revision B has no layout yet.
+proof (run T1). Its ECO as gates on revision A is rehearsed on the synthesized
+netlists (`make eco-b-rehearsal`, run E2). An equivalence proof finds it equal
+to revision B's netlist on all 6,635 registers, macro inputs and outputs, but
+it adds 2,448 cells against the 200 added or moved cells that the specification
+allows, so the rehearsal fails. Synthesis merged the match loop's terms into
+their loads, and the patch copies revision B's cells net by net. Revision B's
+sign-off configuration holds the ECO to revision A's routed pins, pin order,
+outline, placement and clock tree and to the 200-cell limit, with the four cap
+registers of the rehearsal's patch as its only exceptions. Revision B has no
+routed ECO yet, so neither that check nor its sign-off has run, and it has no
+views.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
 section). Three changes since then, all in the top's return engines and
@@ -123,7 +128,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Static IR drop | 0.8% partition, 1.7% top | 0.70% rdc_chan (VSS; VDD 0.66%) (P8); rdc_top VDD 1.70% (1.7004%, a miss), VSS 20.99% on the rails along the partitions' south and north edges, which had no via stack (P9; grid fixed, not yet measured) | P8, P9 |
 | DRC, LVS, antennas | clean | rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6); rdc_top LVS by metal trace clean and DRC clean on the command's 320 sampled windows (P15; its first DRC run to the end); P9's DRC did not finish | P6, P9, P15 |
 | Scan shift, final netlist | every chain | rdc_top: 9 chains pass (P9's netlists, zero delay) | P9 |
-| Waiter cap ECO | <= 200 cells, equivalent to patched RTL | not met: the gate ECO rehearsed on the synthesized netlists is proved equal to revision B's netlist (6,635 points) but adds 2,448 cells; not run on the routed partition | E1, E2 |
+| Waiter cap ECO | <= 200 cells added or moved; floorplan, pins and clock tree frozen; equivalent to patched RTL | not met: the gate ECO rehearsed on the synthesized netlists is proved equal to revision B's netlist (6,635 points) but adds 2,448 cells; no routed ECO, so the frozen check and revision B's sign-off have not run | E1, E2 |
 
 ## Layout of the repository
 
