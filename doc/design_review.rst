@@ -80,7 +80,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
    * - R10
      - Two channels at full rate whose due beats both go to port 0. With one read slot fixed at write + 3 the slot is lost. With uniformly random ports only about 2.7 of 4 ports are used, about 70 GB/s.
      - high
-     - Each cycle's staging read is chosen among staged beats whose ports are free, multicast to every free owed port. The rate is bound for evenly spread traffic, and random traffic is checked with its rate reported.
+     - Each cycle's staging read is chosen among the new beat and the staged beats that still owe a port, and the beat is multicast to every free owed port. The rate is bound for evenly spread traffic, and random traffic is checked with its rate reported.
      - ``rdc_top_tb +test=workload`` (102.4 GB/s), ``rdc_top_tb +test=random`` (55.6 GB/s reported)
      - passes
    * - R11
@@ -90,10 +90,10 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - Top global route with no overflow, with its congestion map in ``runs/``
      - passes at global route: run P10's global route (the top rebuilt against the signed-off partition views) ended with no overflow on any layer, its congestion map is ``runs/img/rdc_top_congestion.png``; the staging channels and the channels between partitions are kept free of cells (P3, P8). Run P9's route of P8's tree overflowed 70; its detailed route ended with no violations after nine passes and the sign-off routing check passes on it (run P9's sign-off). The crossbar's outputs, which the plan runs north over the partitions on M7, are mostly routed through the channels between partitions instead (run P11's record). Run P11's global route ended with no overflow after 14 minutes; fencing the crossbar's output registers in the row under each partition (run P12) left 205,796 overflow after two passes in a scratch route, over the staging RAMs, so only the client output registers are fenced, above their partitions (run P13's record)
    * - S1
-     - Evenly spread traffic whose channels return beats in step over ports 0, 1, 2 and 3. Each cycle's beats want one port, and a beat that loses can be read again only at an edge of its SRAM's parity, so the return rate can halve.
+     - Evenly spread traffic whose channels return beats in step over ports 0, 1, 2 and 3. Each cycle's beats want one port, and a beat that loses can be read again only at an edge of its SRAM's parity, so the return rate falls far below the full rate.
      - medium
      - None. The parity rule is kept because the single-port staging SRAMs allow one access per cycle and the rule keeps reads and writes apart. It is a known limit that stays open. The full rate holds for traffic whose channels return beats for distinct ports in each cycle.
-     - ``rdc_top_tb +test=instep`` checks every delivery and reports 34.7 GB/s; ``+test=workload`` holds the full rate
+     - ``rdc_top_tb +test=instep`` checks every delivery and measures 34.7 GB/s, a third of the full rate (run B1), on the stream given in the specification, Throughput; ``+test=workload`` holds the full rate
      - open, listed
    * - S2
      - With port 0 always first, a port 3 lookup held by a full set is retried after ports 0 to 2 in every cycle, and they keep taking each freed way. Port 3 starves.

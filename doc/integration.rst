@@ -43,7 +43,9 @@ between them is required. Both clocks must run while a reset is asserted.
 Reset               Minimum low time            Effect of this reset alone
 ==================  ==========================  ============================================================
 ``rst_n``           80 ns (64 ``clk`` cycles,   Clears the core, both levels, and the registers set over APB.
-                    8 ``apb_pclk`` cycles)      APB transfers end with ``apb_pslverr`` while it lasts.
+                    8 ``apb_pclk`` cycles)      APB transfers end with ``apb_pslverr`` 1 while it lasts,
+                                                except where ``apb_pready`` rises within three
+                                                ``apb_pclk`` cycles of the fall.
 ``apb_presetn``     80 ns                       Clears the APB side only. The core keeps running.
 ==================  ==========================  ============================================================
 
@@ -125,13 +127,13 @@ Partition placed four times
 
 The four copies ``u_chan0`` to ``u_chan3`` stand in one row, west to east, with
 12 um channels between them. They are placed in the same orientation, so each
-has its lookup, configuration, reset and scan pins on its north edge and its
-queue, return, list and clock pins on its south edge. Client port p's pins on
-the top's north edge lie above partition p, and the crossbar output for port p
-runs north over partition p on M7. The partition routes to M6, and M7 above it
-carries only those wires and the power landing vias. The top is timed with the
-partition's Liberty view, and flat timing across the hierarchy is checked
-separately.
+has its lookup, configuration and scan chain pins on its north edge and its
+queue, return, list, clock, reset and scan enable pins on its south edge.
+Client port p's pins on the top's north edge lie above partition p, and the
+crossbar output for port p runs north over partition p on M7. The partition
+routes to M6, and M7 above it carries only those wires and the power landing
+vias. The top is timed with the partition's Liberty view, and flat timing across
+the hierarchy is checked separately.
 
 --------------
 Hand-off views

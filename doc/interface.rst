@@ -74,11 +74,12 @@ Client requests
 
 A request of port p transfers at a rising edge of ``clk`` where
 ``cl_req_valid[p]`` and ``cl_req_ready[p]`` are both 1. The fields are sampled
-only at that edge. Each port has a two-entry input buffer, and
-``cl_req_ready[p]`` is 1 in a cycle when the buffer holds at most one request.
-A mask of zero is illegal. Requests of one port are matched in the order in
-which they were taken. The tag is returned with each response and is not
-interpreted, so tags need not be unique.
+only at that edge. ``cl_req_valid`` may fall, and the fields change, before the
+transfer. Each port has a two-entry input buffer, and ``cl_req_ready[p]`` is 1
+in a cycle when the buffer holds at most one request. A mask of zero is
+illegal. Requests of one port are matched in the order in which they were
+taken. The tag is returned with each response and is not interpreted, so tags
+need not be unique.
 
 Client responses
 ================
@@ -100,7 +101,8 @@ Queue q presents a burst with ``sch_valid[q]`` and pops it at an edge where
 ``sch_valid[q]`` and ``sch_ready[q]`` are both 1. Once ``sch_valid[q]`` rises,
 it stays 1 with ``sch_data`` stable until the pop. The bursts of one queue
 leave in the order of their allocation. ``sch_ready`` has no effect while
-``sch_valid`` is 0.
+``sch_valid`` is 0. While queue q is not popped, at most its four oldest bursts
+are issued with their masks fixed, and its later bursts can still take sectors.
 
 Read return
 ===========
@@ -194,8 +196,8 @@ Port                  Dir    Width  Edge   Description
 ``wl_count``          out    12     south  Waiter count, 3 bits per port
 ``wl_record``         out    256    south  Waiter lists, 64 bits per port
 ``clk``               in     1      south  Core clock, at the middle of the edge
-``rst_n``             in     1      north  Synchronous reset, active low
-``scan_en``           in     1      north  Scan shift enable, clock-gate test enable
+``rst_n``             in     1      south  Synchronous reset, active low
+``scan_en``           in     1      south  Scan shift enable, clock-gate test enable
 ``scan_in``           in     8      north  Scan chain inputs
 ``scan_out``          out    8      north  Scan chain outputs
 ====================  =====  =====  =====  ======================================================
@@ -341,8 +343,8 @@ They follow the one-at-a-time order and rules of the specification.
 |                                | fixed relative to the traffic, so either outcome is accepted for lookups |
 |                                | near it.                                                                 |
 +--------------------------------+--------------------------------------------------------------------------+
-| ``BGMAP`` changed in traffic   | Applies to lookups taken after the write. Queued bursts stay in their    |
-|                                | queue.                                                                   |
+| ``BGMAP`` changed in traffic   | Applies to lookups that enter the match stage after the write edge, and  |
+|                                | a held lookup keeps its map. Queued bursts stay in their queue.          |
 +--------------------------------+--------------------------------------------------------------------------+
 | Hash changed in traffic        | Applies to requests steered after the write. An address can then have    |
 |                                | bursts outstanding in two channels, each served correctly.               |
@@ -352,7 +354,9 @@ At the top, a request sampled at edge t has its loop edge at t+4, and a first
 beat sampled at edge u closes its entry at u+1. A request therefore merges
 its sectors into a lone burst taken at edge t0 when it is taken at t0+2 or
 earlier, and it can join a burst whose first beat is sampled at edge u when it
-is taken at u-3 or earlier.
+is taken at u-3 or earlier. A request taken at edge t can allocate the way of
+an entry whose last delivery's first response is sampled at edge t+4 or
+earlier.
 
 Memories and return path
 ========================
@@ -373,7 +377,8 @@ The outcomes where the return path and the memories meet are listed below.
 |                                | parity s, so a read and a write do not meet in one SRAM.                 |
 +--------------------------------+--------------------------------------------------------------------------+
 | Two channels owe one port in   | One beat is granted the port by a rotating channel priority. The other   |
-| the same cycle                 | stays owed and is delivered later. The order is free.                    |
+| the same cycle                 | stays owed and is delivered later. The order is free, and the design     |
+|                                | sets no bound on the wait.                                               |
 +--------------------------------+--------------------------------------------------------------------------+
 | One beat owed to several ports | Delivered to every free owed port in the same cycle.                     |
 +--------------------------------+--------------------------------------------------------------------------+
@@ -410,25 +415,34 @@ during a reset.
 | Partition ``rst_n``  | 2 ``clk`` cycles             | Every register of the partition                    |
 +----------------------+------------------------------+----------------------------------------------------+
 
+Each reset reaches the top's registers at the third edge of its clock after
+the fall, through its synchronizer and two plain flops (specification, Resets).
 No port accepts a transfer while the logic behind it is in reset. The behaviour
 of the top's ports around a core reset alone is listed below.
 
 ==================  ===============================  =============================================================
 Port                While ``rst_n`` is low           After ``rst_n`` rises
 ==================  ===============================  =============================================================
-``cl_req_ready``    0                                Rises within 12 ``clk`` cycles, after every partition is out
-                                                     of reset. A request in the first cycle waits for it.
-``cl_rsp_valid``    0                                Only for requests taken after the release
-``sch_valid``       0, ``sch_ready`` ignored         Only for requests taken after the release
+``cl_req_ready``    0 from the third ``clk`` edge    Rises within 12 ``clk`` cycles, after every partition is out
+                    after the fall                   of reset. A request in the first cycle waits for it.
+``cl_rsp_valid``    0 from the third ``clk`` edge    Only for requests taken after the release
+                    after the fall
+``sch_valid``       0 from the third ``clk`` edge    Only for requests taken after the release
+                    after the fall, and
+                    ``sch_ready`` ignored from then
 ``rr_valid``        Must be 0, ignored               Ignored until ``cl_req_ready`` first rises
-``apb_*``           A transfer ends with             A transfer that starts 6 or more ``apb_pclk`` cycles after the
-                    ``apb_pslverr`` 1 and no effect  release is performed. One that starts earlier either ends
-                                                     with ``apb_pslverr`` 1 and no effect or is performed.
+``apb_*``           A transfer whose ``apb_pready``  A transfer that starts 6 or more ``apb_pclk`` cycles after the
+                    rises more than three            release is performed. One that starts earlier either ends
+                    ``apb_pclk`` cycles after the    with ``apb_pslverr`` 1 and no effect or is performed.
+                    fall ends with ``apb_pslverr``
+                    1 and no effect
 ==================  ===============================  =============================================================
 
-A core reset alone never replays or completes late an APB transfer. A transfer
-in progress when ``rst_n`` falls ends with ``apb_pslverr`` 1, and a late
-acknowledge is ignored. Every register then holds its reset value after the
+A core reset alone never replays or completes late an APB transfer, and a late
+acknowledge is ignored. A request taken at one of the first three ``clk`` edges
+after ``rst_n`` falls is not answered. A transfer whose ``apb_pready`` rises
+within three ``apb_pclk`` cycles of the fall can end with ``apb_pslverr`` 0, and
+a write of it is then cleared by the reset. Every register holds its reset value after the
 release, whether or not a write reached the core before the reset.
 
 An APB reset alone leaves the core running, with its registers and traffic
@@ -437,23 +451,27 @@ unchanged. The behaviour of the APB port around it is listed below.
 ==================  ===============================  =============================================================
 Port                While ``apb_presetn`` is low     After ``apb_presetn`` rises
 ==================  ===============================  =============================================================
-``apb_pready``      0                                0 until the APB side leaves reset at the fourth ``apb_pclk``
-                                                     edge after the release
-``apb_prdata``      0                                As in normal operation
-``apb_pslverr``     0                                As in normal operation
+``apb_pready``      0 from the third ``apb_pclk``    0 until the APB side leaves reset at the fourth ``apb_pclk``
+                    edge after the fall              edge after the release
+``apb_prdata``      0 from the third ``apb_pclk``    As in normal operation
+                    edge after the fall
+``apb_pslverr``     0 from the third ``apb_pclk``    As in normal operation
+                    edge after the fall
 ==================  ===============================  =============================================================
 
 A transfer that starts in the first cycle after ``apb_presetn`` rises is held
 with ``apb_pready`` 0 until the APB side leaves reset, and is then performed.
-A write in progress when ``apb_presetn`` falls is performed once or not at all,
-and its transfer does not complete. With both resets low together, the block
-behaves as for a core reset and the APB port as for an APB reset.
+A transfer in progress when ``apb_presetn`` falls completes, if at all, within
+three ``apb_pclk`` cycles of the fall, and a write of it is performed once or
+not at all. With both resets low together, the block behaves as for a core
+reset and the APB port as for an APB reset.
 
-A partition's ``rst_n`` is driven by the top. While it is low, ``lk_ready``,
-``bq_valid`` and ``wl_valid`` are 0, ``cfg_rdata`` is 0, and ``cfg_*``,
-``bq_ready`` and ``ret_*`` are ignored. If ``rst_n`` is first sampled high at
-edge e, ``lk_ready`` rises at edge e+1 and an access on ``cfg_*`` or ``ret_*``
-is taken from edge e+1.
+A partition's ``rst_n`` is driven by the top. If it is first sampled low at
+edge e, ``lk_ready``, ``bq_valid``, ``wl_valid`` and ``cfg_rdata`` are 0 from
+edge e+1 until the release, and ``cfg_*``, ``bq_ready`` and ``ret_*`` are
+ignored from edge e+1. If ``rst_n`` is first sampled high at edge e,
+``lk_ready`` rises at edge e+1 and an access on ``cfg_*`` or ``ret_*`` is taken
+from edge e+1.
 
 --------------------------
 Behavioural memory models
