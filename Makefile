@@ -22,6 +22,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci: $(addprefix check-,$(LEVELS)) chan-check four-state
 	$(MAKE) early CHAN_VIEW_SOURCE=placed
+	$(MAKE) top-synchronizers CHAN_VIEW_SOURCE=placed
 
 check-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/$*.ci

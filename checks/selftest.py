@@ -102,6 +102,23 @@ def ungate_partition(block):
     return False, "no scan-enable gate in front of a partition"
 
 
+# One chain flop takes its scan input from a synchronizer's output, so the
+# synchronizer feeds the chain.
+def chain_synchronizer(block):
+    source = block.findInst("u_apb/request_core$_DFF_P_")
+    if source is None:
+        return False, "no flop u_apb/request_core$_DFF_P_"
+    flops = sorted((inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+                    and inst.findITerm("SI").getNet() is not None), key=lambda inst: inst.getName())
+    if not flops:
+        return False, "no stitched scan flop"
+    flop = flops[len(flops) // 2]
+    target = source.findITerm("QN").getNet()
+    flop.findITerm("SI").disconnect()
+    flop.findITerm("SI").connect(target)
+    return True, f"{flop.getName()}/SI moved to {target.getName()}, the output of {source.getName()}"
+
+
 def move_client_register(block):
     for inst in block.getInsts():
         if inst.getName().startswith("u_xbar/cl_rsp_tag"):
@@ -126,6 +143,7 @@ CASES = [
     ("rdc_top",  "scan",     bypass_flop,   "scan chains"),
     ("rdc_top",  "scan_gate", ungate_partition, "scan chains"),
     ("rdc_top",  "client",   move_client_register, "client registers above p"),
+    ("rdc_top",  "synchronizer", chain_synchronizer, "synchronizer flops"),
 ]
 
 

@@ -94,9 +94,9 @@ set_output_delay {*}$apb -min 0    $apb_out
 # ------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------
-# Both resets assert asynchronously into their own synchronizers. The bound
-# keeps the release of every synchronizer within one core cycle of the pin,
-# and a hold check has no meaning for an asynchronous input.
+# Each reset pin reaches only the clears of its own reset synchronizer. The
+# bound keeps the release within one core cycle of the pin, and a hold check
+# has no meaning for an asynchronous input.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb  0 [get_ports apb_presetn]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
@@ -105,11 +105,11 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # ------------------------------------------------------------
 # Crossings between clk and apb_pclk
 # ------------------------------------------------------------
-# The request and acknowledge toggles pass two-flop synchronizers, and the
-# address, write data and read data are held stable from the toggle until
-# the other side has taken them. One core period bounds each of these
-# paths, well inside the two synchronizer stages, and hold between the
-# unrelated clocks has no meaning.
+# The request and acknowledge toggles and each side's running state pass
+# two-flop synchronizers with no clear. The address, write data and read data
+# are held stable from the toggle until the other side has taken them. One
+# core period bounds each of these paths, well inside the two synchronizer
+# stages, and hold between the unrelated clocks has no meaning.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -82,11 +82,11 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # ------------------------------------------------------------
 # Crossings between clk and apb_pclk
 # ------------------------------------------------------------
-# The request and acknowledge toggles pass two-flop synchronizers, and the
-# address, write data and read data are held stable from the toggle until
-# the other side has taken them. One core period bounds each of these
-# paths, well inside the two synchronizer stages, and hold between the
-# unrelated clocks has no meaning.
+# The request and acknowledge toggles and each side's running state pass
+# two-flop synchronizers with no clear. The address, write data and read data
+# are held stable from the toggle until the other side has taken them. One
+# core period bounds each of these paths, well inside the two synchronizer
+# stages, and hold between the unrelated clocks has no meaning.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -274,11 +274,12 @@ A burst allocated at loop edge a is written to the SRAM at a+1 and issued at
 a+2, when the queue registers its SRAM read. At a+3 it enters the output
 registers with the entry's mask as left by edge a+2. The queue registers the
 read of its oldest SRAM word only when the two output registers and the read
-in flight hold at most one burst before the edge, with no pop counted at it.
-A queue therefore issues at most one burst every two cycles, which is enough
-because the four bursts per cycle of the block spread over sixteen queues. An empty queue could pass a burst from its buffer
-straight to the output registers, but the latency is met without that bypass
-and it is not built.
+in flight hold at most one burst before the edge, and a burst handed over at
+that edge still counts. A queue therefore issues at most two bursts in three
+cycles, which is enough because the four bursts per cycle of the block spread
+over sixteen queues. An empty queue could pass a burst from its buffer straight
+to the output registers, but the latency is met without that bypass and it is
+not built.
 
 Waiter lists
 ============
@@ -317,7 +318,7 @@ t+4     Match, merge, allocate and table update (the loop)   Partition, centre
 t+5     Write buffer, queue SRAM write                       Partition, south
 t+6     Queue SRAM read (burst issued)                       Partition, south
 t+7     Queue output register                                Partition, south
-t+8     Top output register                                  Top, south strip
+t+8     Top output register, two places per queue            Top, south strip
 t+9     Scheduler samples ``sch_valid``                      Limit t+10
 ======  ===================================================  ===========================
 
@@ -361,16 +362,26 @@ do not meet in one SRAM.
 
 The return engine of a channel keeps a delivery record per staged entry. It
 holds the entry's mask, the sectors staged and, per sector, the ports already
-served. In each cycle the engine chooses one beat, preferring the new beat in
-the read-return register, otherwise a staged beat that still owes a port and
-whose SRAM can be read at the planned edge. For a beat chosen in the cycle
-before edge X, the list is requested at X, arrives at X+2, and the ports are
-granted across the channels in the cycle after X+2. The beat gets every owed
-port that is free, with a rotating channel priority. It is read from staging at
-X+3, reaches the crossbar output register at X+4 and the client output register
-at X+5. For the first beat of a lone burst X is t+1, which gives the latency
-above. Owed ports that were not granted stay owed, and the beat is read again
-later with its list.
+served. In each cycle the engine chooses one beat, in the order of preference
+below. A staged beat is chosen only where its SRAM can be read at the planned
+edge.
+
+1. A staged beat that has not been listed yet, or that owes a port whose token
+   its channel holds
+2. The new beat in the read-return register
+3. Another staged beat that still owes a port
+
+For a beat chosen in the cycle before edge X, the list is requested at X,
+arrives at X+2, and the ports are granted across the channels in the cycle
+after X+2. The beat gets every owed port that is free, with a rotating channel
+priority. Each port also has a token, which the crossbar moves round the
+channels one step per cycle. It stops at a channel that has owed the port a
+beat for 63 cycles in a row, and that channel holds it until the port is
+granted to it. While a channel holds the token, the port is granted to no other
+channel. The beat is read from staging at X+3, reaches the crossbar output
+register at X+4 and the client output register at X+5. For the first beat of
+a lone burst X is t+1, which gives the latency above. Owed ports that were not
+granted stay owed, and the beat is read again later with its list.
 
 A beat is not chosen again from its choice until its list has arrived. The
 engine keeps a busy flag per entry and sector for this, registered one cycle
@@ -403,8 +414,15 @@ traffic that the hash spreads evenly over the channels and ports. It holds for
 traffic whose channels return beats for distinct ports in each cycle. The
 fixed SRAM parity is a known limit. When all four channels return beats in
 the same port order at the same time, most beats lose their port, and a beat
-that loses can be read again only at an edge of its SRAM's parity and only when
-no new beat takes the read. The return rate can then fall to about half.
+that loses can be read again only at an edge of its SRAM's parity.
+
+The top testbench's in-step test measures such a stream at 34.7 GB/s (run B1),
+1.35 deliveries per cycle and a third of the full rate. Each client port offers
+one single-sector request per cycle to a new address, so nothing merges, and
+from two cycles later every channel that holds a burst of the cycle's port
+returns one beat, with the ports in the order 0, 1, 2, 3. A stream in which
+every channel returns a beat in every cycle has not been measured.
+
 Random traffic is tested for correctness and its rate is reported, not bound.
 
 --------
@@ -477,23 +495,27 @@ Clock         Period       Shift mode              Load
 ``clk`` enters at the middle of the south edge. A balanced trunk feeds the
 clock pin at the middle of each partition's south edge and the top's north and
 south strips. The top's tree allows for the insertion delay given by the
-partition's Liberty view. At each level the registers behind one clock gate,
-or on one leaf buffer, are moved as a group after the tree is built, so that
-every group's mean arrival lies within 20 ps of the level's mean. The SRAM
-clock pins hang on leaves of the register tree, never on a tree of their own. APB crosses into ``clk`` by a request toggle and
-returns by an acknowledge toggle, each through a two-flop synchronizer, with
-address and data held stable in registers.
+partition's Liberty view. At each level the registers behind one clock gate, or
+on one leaf buffer, are moved as a group after the tree is built, so that every
+group's mean arrival lies within 20 ps of the level's mean. The SRAM clock pins
+hang on leaves of the register tree, never on a tree of their own. APB crosses
+into ``clk`` by a request toggle and returns by an acknowledge toggle, each
+through a two-flop synchronizer, with address and data held stable in
+registers.
 
 Resets
 ======
 
 Both resets are active low, assert asynchronously and release synchronously.
 Each enters a two-flop synchronizer with asynchronous clear in its domain,
-followed by two plain flops. The second plain flop drives the synchronous
-reset of that domain, so the assertion also reaches every register through a
-timed path. Every register except the synchronizer flops uses a synchronous
-reset, because the scan flops have none. The top drives each partition's
-``rst_n`` from a two-stage pipeline, and the partition registers it once more.
+followed by two plain flops, and reaches nothing else. The second plain flop
+drives the synchronous reset of that domain, so the assertion also reaches
+every register through a timed path. The synchronizers that carry the request
+and acknowledge toggles and each side's running state across have no clear, so
+their outputs change only at edges of their own clock. Every register except
+the synchronizer flops uses a synchronous reset, because the scan flops have
+none. The top drives each partition's ``rst_n`` from a two-stage pipeline, and
+the partition registers it once more.
 
 Each reset must be held low for at least 80 ns with both clocks running, which
 is 64 ``clk`` and 8 ``apb_pclk`` cycles. That covers both synchronizers and the
@@ -502,13 +524,15 @@ A partition tested alone needs its ``rst_n`` low for at least 2 ``clk`` cycles.
 
 A core reset alone clears the table, queues, staging state and outstanding
 deliveries, and resets every register in the ``clk`` domain, including the
-registers set over APB. It holds ``cl_req_ready`` low, and APB transfers end
-with an error while it lasts. The core side takes the synchronized request toggle as already
-seen during the reset, and the APB side starts no toggle while it sees the
-core in reset, so no transfer is replayed or completed late. The scheduler and
-the return path behind the south ports share the core reset. No beat comes for
-a burst popped before the reset, and a beat sampled before ``cl_req_ready`` first
-rises again is ignored.
+registers set over APB. From the third ``clk`` edge after the fall it holds
+``cl_req_ready`` low, and an APB transfer whose ``apb_pready`` rises more than
+three ``apb_pclk`` cycles after the fall ends with an error. The core side
+takes the synchronized request toggle as already seen during the reset, and the
+APB side starts no toggle while it sees the core in reset, so no transfer is
+replayed or completed late. The answer is written only at the edge where the
+acknowledge toggles. The scheduler and the return path behind the south ports
+share the core reset. No beat comes for a burst popped before the reset, and a
+beat sampled before ``cl_req_ready`` first rises again is ignored.
 
 An APB reset alone clears the APB side and leaves the core running with its
 registers unchanged. It is synchronized into ``clk``. While the core sees it
@@ -532,12 +556,12 @@ Mode       ``scan_en``, ``test_mode``      Behaviour
                                            reset synchronizers bypassed
 =========  ==============================  =======================================================
 
-Every flop except the synchronizer flops is a scan flop (``SDFHx1``), and
-clock gating is used throughout. Each partition has eight chains on ``clk``. The top has eight chains for its
-``clk`` flops and one for its ``apb_pclk`` flops. Top chain k (0 to 7) runs
-through the top's flops and then through chain k of ``u_chan0``,
-``u_chan1``, ``u_chan2`` and ``u_chan3`` in turn. Chain 8 holds the APB flops
-alone. The scan ports are on the west edge.
+Every flop except the synchronizer flops is a scan flop (``SDFHx1``), and clock
+gating is used throughout. Each partition has eight chains on ``clk``. The top
+has eight chains for its ``clk`` flops and one for its ``apb_pclk`` flops. Top
+chain k (0 to 7) runs through the top's flops and then through chain k of
+``u_chan0``, ``u_chan1``, ``u_chan2`` and ``u_chan3`` in turn. Chain 8 holds
+the APB flops alone. The scan ports are on the west edge.
 
 ---------
 Floorplan
@@ -571,10 +595,10 @@ the eight macros, which is about 100 - 2 x (8.36 + 5) = 73 um wide. Its
 3,800 um2 of cells then fill about 52% of it, and 1,440 macro signal pins face
 it.
 
-Lookups and configuration enter on the north edge, with reset and scan (about
-290 pins). Queues, return and lists leave on the south edge, with the clock pin
-in its middle (about 490 pins). The partition routes on M2 to M6, and M7 stays
-free above it.
+Lookups and configuration enter on the north edge, with the scan chains (about
+290 pins). Queues, return and lists leave on the south edge, where the clock pin
+stands in its middle between reset and scan enable (about 490 pins). The
+partition routes on M2 to M6, and M7 stays free above it.
 
 Top
 ===
@@ -774,9 +798,21 @@ P18         Port tokens registered beside each return         Runs P18 and P18b'
             registers                                         about 200 ps of wire into the pick
                                                               and ``ret_read_entry`` (-57.6 and
                                                               -55.7 ps; +10.0 ps, run P18c)
+B3          The running-state synchronizers of the APB        A reset pin cleared them between
+            crossing have no clear, and ``rdc_apb`` takes     edges of their clock, into the
+            neither reset pin                                 request toggle, the held transfer
+                                                              and the core handshake, which the
+                                                              pin does not clear, untimed
+B3          The core side writes its answer only at the edge  In reset the error bit was set in
+            where the acknowledge toggles, and the APB side   every cycle, so a core reset could
+            loads the held transfer only where the request    change it while the APB side
+            toggles, with assertions on the answer, the held  sampled it, and the held transfer
+            transfer and the synchronizer outputs             was loaded at edges in reset
 ==========  ================================================  ===================================
 
-Each change keeps every cycle's behaviour. The benches give the same
-figures as before (return latency 7 cycles), and both assertions hold in every
-bench run. The one-hot pick is proved equal to the priority chain that it
-replaces, register for register (``make formal-pick``).
+The three changes of run P18 keep every cycle's behaviour. The benches give the
+same figures as before (return latency 7 cycles), and both assertions hold in
+every bench run. The two changes of run B3 differ only around a reset, where the
+interface specification's Resets gives the outcomes. The one-hot pick is proved
+equal to the priority chain that it replaces, register for register (``make
+formal-pick``).

@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb
 import stage
 
 # Targets
@@ -38,6 +39,99 @@ def result(name, passed, detail):
     if not passed:
         failures.append(f"{name}: {detail}")
 
+
+def finish():
+    print("\n".join(lines))
+    if failures:
+        print(f"\n{LEVEL}: {len(failures)} floorplan check(s) failed:")
+        for failure in failures:
+            print(f"  {failure}")
+        sys.exit(1)
+    with open(stage.env("OUT"), "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print(f"\n{LEVEL}: floorplan checks passed")
+    sys.exit(0)
+
+
+# ------------------------------------------------------------
+# Synchronizer flops
+# ------------------------------------------------------------
+# Found by structure, not by name: a first stage samples a flop of the other
+# clock or is cleared from an input pin, and a second stage samples a first
+# stage of its own clock through buffers or inverters alone.
+def upstream(term):
+    net = term.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0]
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif inst.findITerm("CLK") is not None or not re.match(r"(BUF|INV)", master):
+            return inst
+        else:
+            net = [other for other in inst.getITerms() if other.isInputSignal()][0].getNet()
+    return None
+
+
+def clock_of(inst):
+    source = upstream(inst.findITerm("CLK"))
+    return source.getName() if isinstance(source, odb.dbBTerm) else None
+
+
+all_flops = [inst for inst in block.getInsts() if inst.findITerm("CLK") is not None
+             and inst.findITerm("D") is not None and not inst.getMaster().getName().startswith("ICG")]
+clocks = {inst.getName(): clock_of(inst) for inst in all_flops}
+first_stages = set()
+for inst in all_flops:
+    source = upstream(inst.findITerm("D"))
+    foreign = isinstance(source, odb.dbInst) and source.getName() in clocks \
+        and clocks[source.getName()] != clocks[inst.getName()]
+    clears = [inst.findITerm(pin) for pin in ("RESETN", "SETN") if inst.findITerm(pin) is not None]
+    cleared = any(isinstance(upstream(pin), odb.dbBTerm) for pin in clears)
+    if foreign or cleared:
+        first_stages.add(inst.getName())
+synchronizers = set(first_stages)
+for inst in all_flops:
+    source = upstream(inst.findITerm("D"))
+    if isinstance(source, odb.dbInst) and source.getName() in first_stages \
+            and clocks[source.getName()] == clocks[inst.getName()]:
+        synchronizers.add(inst.getName())
+
+
+# True where the flop is a scan flop or its output reaches a scan input
+def scanned(inst):
+    if inst.findITerm("SI") is not None:
+        return True
+    nets = [inst.findITerm("QN").getNet()]
+    for _ in range(64):
+        net = nets.pop() if nets else None
+        if net is None:
+            return False
+        if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
+            return True
+        for term in net.getITerms():
+            pin = term.getMTerm().getName()
+            if term.isInputSignal() and (pin == "SI" or pin.startswith("scan_in")):
+                return True
+            if term.isInputSignal() and re.match(r"(BUF|INV)", term.getInst().getMaster().getName()):
+                nets.append(term.getInst().getFirstOutput().getNet())
+    return False
+
+
+expected = {"rdc_chan": 0, "rdc_top": 12}[LEVEL]
+on_chains = sorted(name for name in synchronizers if scanned(block.findInst(name)))
+result("synchronizer flops", len(synchronizers) == expected and not on_chains,
+       f"{len(synchronizers)} found (planned {expected}), {len(on_chains)} scan flops or on a chain "
+       f"{on_chains[:4]}")
+if os.environ.get("ONLY") == "synchronizers":
+    finish()
 
 # ------------------------------------------------------------
 # Flow settings
@@ -395,12 +489,4 @@ else:
 # ------------------------------------------------------------
 # Result
 # ------------------------------------------------------------
-print("\n".join(lines))
-if failures:
-    print(f"\n{LEVEL}: {len(failures)} floorplan check(s) failed:")
-    for failure in failures:
-        print(f"  {failure}")
-    sys.exit(1)
-with open(stage.env("OUT"), "w") as report:
-    report.write("\n".join(lines) + "\n")
-print(f"\n{LEVEL}: floorplan checks passed")
+finish()

@@ -219,6 +219,14 @@ $(eval $(call stage,rdc_top,fences,$(BUILD_DIR)/rdc_top/fences.odb,\
   IN=$(BUILD_DIR)/rdc_top/pdn.odb OUT=$(BUILD_DIR)/rdc_top/fences.odb $(rdc_top.fences),\
   $(PYTHON_STAGE) $(FLOW_DIR)/rdc_top/fences.py))
 
+# The top's synchronizer flops after the scan-flop swap, for CI, which does
+# not place the top
+$(eval $(call stage,rdc_top,synchronizers,$(BUILD_DIR)/rdc_top/synchronizers.txt,\
+  $(BUILD_DIR)/rdc_top/floorplan.odb $(FLOW_DIR)/stage.py $(FLOW_DIR)/check_floorplan.py,\
+  LEVEL=rdc_top ONLY=synchronizers IN=$(BUILD_DIR)/rdc_top/floorplan.odb \
+  OUT=$(BUILD_DIR)/rdc_top/synchronizers.txt,\
+  $(PYTHON_STAGE) $(FLOW_DIR)/check_floorplan.py))
+
 # ------------------------------------------------------------
 # Partition views for the top
 # ------------------------------------------------------------
@@ -286,5 +294,6 @@ $(foreach name,$(FLOW_STAGES),$(eval chan-$(name): $(call stage_output,rdc_chan,
 $(foreach name,$(FLOW_STAGES),$(eval top-$(name): $(call stage_output,rdc_top,$(name))))
 chan-views: $(rdc_chan.views)
 top-fences: $(BUILD_DIR)/rdc_top/fences.odb
+top-synchronizers: $(BUILD_DIR)/rdc_top/synchronizers.txt
 
-.PHONY: $(addprefix chan-,$(FLOW_STAGES) views views-check) $(addprefix top-,$(FLOW_STAGES) fences) FORCE
+.PHONY: $(addprefix chan-,$(FLOW_STAGES) views views-check) $(addprefix top-,$(FLOW_STAGES) fences synchronizers) FORCE

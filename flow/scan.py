@@ -38,7 +38,13 @@ def clock_port(iterm, depth=0):
     return None
 
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+synchronizers = stage.synchronizer_flops(block)
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and inst.getName() not in synchronizers]
+scanned = sorted(name for name in synchronizers
+                 if block.findInst(name).getMaster().getName().startswith("SDFH"))
+if scanned:
+    sys.exit(f"error: synchronizer flops are scan flops: {scanned}")
 domains = {}
 for inst in flops:
     port = clock_port(inst.findITerm("CLK"))

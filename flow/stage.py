@@ -80,17 +80,49 @@ def macros(block, master=None):
 
 
 # ------------------------------------------------------------
+# Synchronizer flops
+# ------------------------------------------------------------
+# Every synchronizer is an rdc_sync, whose first flop keeps the name of its
+# meta signal. The second flop takes the name of the signal that it drives
+# in the parent, so it is found as the flop that the first one feeds through
+# inverters and buffers.
+def synchronizer_flops(block):
+    found = set()
+    for inst in block.getInsts():
+        if not re.search(r"_sync\\?\.meta\b", inst.getName()) or inst.findITerm("CLK") is None:
+            continue
+        found.add(inst.getName())
+        nets = [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
+        while nets:
+            net = nets.pop()
+            if net is None:
+                continue
+            for term in net.getITerms():
+                load = term.getInst()
+                if not term.isInputSignal() or load == inst:
+                    continue
+                if load.findITerm("CLK") is not None and term.getMTerm().getName() == "D":
+                    found.add(load.getName())
+                elif re.match(r"(BUF|INV)", load.getMaster().getName()):
+                    nets += [out.getNet() for out in load.getITerms() if out.isOutputSignal()]
+    return found
+
+
+# ------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------
 # ASAP7's only scan flop is SDFHx1 (D, SI, SE, CLK, QN). Synthesis maps every
 # plain flop to DFFHQNx1, which has the same outputs, so each is rebuilt as
 # SDFHx1 on the same nets, with SE on the scan enable and SI left for stitching.
+# Synchronizer flops stay plain and off the chains, because a scan mux between
+# their stages would eat into the settling time.
 def swap_scan_flops(block, enable_port="scan_en"):
     db = block.getDb()
     scan_master = db.findMaster("SDFHx1_ASAP7_75t_L")
     enable = block.findBTerm(enable_port).getNet()
+    keep = synchronizer_flops(block)
     plain = [inst for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("DFFHQNx")]
+             if inst.getMaster().getName().startswith("DFFHQNx") and inst.getName() not in keep]
     for old in plain:
         name = old.getName()
         nets = {term.getMTerm().getName(): term.getNet() for term in old.getITerms()}

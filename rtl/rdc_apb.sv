@@ -6,7 +6,6 @@ module rdc_apb
 (
   // APB side
   input  logic                       apb_pclk,
-  input  logic                       apb_presetn,
   input  logic                       apb_rst_n,
   input  logic                       apb_psel,
   input  logic                       apb_penable,
@@ -19,7 +18,6 @@ module rdc_apb
 
   // core side
   input  logic                       clk,
-  input  logic                       rst_n,
   input  logic                       core_rst_n,
   input  logic                       run,
 
@@ -62,8 +60,12 @@ module rdc_apb
   // ------------------------------------------------------------
   // Crossings
   // ------------------------------------------------------------
-  // Neither toggle synchronizer is cleared by a reset, because a cleared copy
-  // would differ from the far side after release and replay a transfer.
+  // No crossing synchronizer is cleared by a reset. A cleared toggle copy
+  // would differ from the far side after release and replay a transfer, and
+  // a running-state copy cleared by a reset pin would change between edges
+  // of its own clock into flops that the pin does not clear. Each side's
+  // running state is already cleared through its own timed reset, and the
+  // copies follow it within two edges.
   rdc_sync #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
@@ -87,7 +89,7 @@ module rdc_apb
     .RESET_VALUE (1'b0)
   ) u_apb_running_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (apb_rst_n),
     .q     (apb_running)
   );
@@ -96,7 +98,7 @@ module rdc_apb
     .RESET_VALUE (1'b0)
   ) u_core_running_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_presetn),
+    .rst_n (1'b1),
     .d     (run),
     .q     (core_running)
   );
@@ -110,7 +112,7 @@ module rdc_apb
 
   assign access = apb_psel & apb_penable & ~apb_pready;
   assign idle   = acknowledge_apb == request;
-  assign start  = access & ~busy & core_running & idle;
+  assign start  = access & ~busy & core_running & idle & apb_rst_n;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
@@ -212,12 +214,16 @@ module rdc_apb
   // ------------------------------------------------------------
   // While the core or the APB side is in reset, a request is taken as seen and
   // answered with an error, so nothing is replayed after either reset alone.
+  // The answer changes only at the edge where the acknowledge toggles, and
+  // stays until the next request.
   always_ff @(posedge clk) begin
     if (!active) begin
-      core_state   <= IDLE;
-      cfg_valid    <= '0;
-      acknowledge  <= request_core;
-      answer_error <= 1'b1;
+      core_state  <= IDLE;
+      cfg_valid   <= '0;
+      acknowledge <= request_core;
+      if (pending) begin
+        answer_error <= 1'b1;
+      end
     end else begin
       case (core_state)
         IDLE: begin
@@ -263,5 +269,81 @@ module rdc_apb
       answer_data <= cfg_rdata[read_chan*32 +: 32];
     end
   end
+
+`ifndef SYNTHESIS
+  // ------------------------------------------------------------
+  // Crossing checks
+  // ------------------------------------------------------------
+  // Each side's held values may change only at the edge where its toggle
+  // changes, so the far side never samples them while they move. They are
+  // compared at the falling edge of their clock, and a value that was
+  // unknown before (power-up) is not judged.
+  logic        acknowledge_last;
+  logic        answer_error_last;
+  logic [31:0] answer_data_last;
+  logic        request_last;
+  logic [11:2] transfer_addr_last;
+  logic [31:0] transfer_wdata_last;
+  logic        transfer_write_last;
+
+  // answer against the acknowledge
+  always_ff @(negedge clk) begin
+    assert (acknowledge !== acknowledge_last || $isunknown({answer_error_last, answer_data_last})
+            || {answer_error, answer_data} === {answer_error_last, answer_data_last})
+      else $error("rdc_apb: answer changed at the clk edge before %0t, where the acknowledge did not toggle",
+                  $realtime);
+    acknowledge_last  <= acknowledge;
+    answer_error_last <= answer_error;
+    answer_data_last  <= answer_data;
+  end
+
+  // held transfer against the request
+  always_ff @(negedge apb_pclk) begin
+    assert (request !== request_last
+            || $isunknown({transfer_addr_last, transfer_wdata_last, transfer_write_last})
+            || {transfer_addr, transfer_wdata, transfer_write}
+               === {transfer_addr_last, transfer_wdata_last, transfer_write_last})
+      else $error("rdc_apb: held transfer changed at the apb_pclk edge before %0t, where the request did not toggle",
+                  $realtime);
+    request_last        <= request;
+    transfer_addr_last  <= transfer_addr;
+    transfer_wdata_last <= transfer_wdata;
+    transfer_write_last <= transfer_write;
+  end
+
+  // The synchronizer outputs feed flops that no reset pin clears, so each
+  // may change only at a rising edge of its receiving clock.
+  realtime clk_rise;
+  realtime apb_pclk_rise;
+  logic    request_core_seen;
+  logic    apb_running_seen;
+  logic    acknowledge_apb_seen;
+  logic    core_running_seen;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge apb_pclk) apb_pclk_rise = $realtime;
+
+  // into the clk domain
+  always @(request_core or apb_running) begin
+    assert (request_core === request_core_seen || $isunknown(request_core_seen) || $realtime == clk_rise)
+      else $error("rdc_apb: request_core changed at %0t, off the clk edge at %0t", $realtime, clk_rise);
+    assert (apb_running === apb_running_seen || $isunknown(apb_running_seen) || $realtime == clk_rise)
+      else $error("rdc_apb: apb_running changed at %0t, off the clk edge at %0t", $realtime, clk_rise);
+    request_core_seen = request_core;
+    apb_running_seen  = apb_running;
+  end
+
+  // into the apb_pclk domain
+  always @(acknowledge_apb or core_running) begin
+    assert (acknowledge_apb === acknowledge_apb_seen || $isunknown(acknowledge_apb_seen)
+            || $realtime == apb_pclk_rise)
+      else $error("rdc_apb: acknowledge_apb changed at %0t, off the apb_pclk edge at %0t", $realtime,
+                  apb_pclk_rise);
+    assert (core_running === core_running_seen || $isunknown(core_running_seen) || $realtime == apb_pclk_rise)
+      else $error("rdc_apb: core_running changed at %0t, off the apb_pclk edge at %0t", $realtime, apb_pclk_rise);
+    acknowledge_apb_seen = acknowledge_apb;
+    core_running_seen    = core_running;
+  end
+`endif
 
 endmodule

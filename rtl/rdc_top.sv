@@ -88,7 +88,6 @@ module rdc_top
 
   rdc_apb u_apb (
     .apb_pclk    (apb_pclk),
-    .apb_presetn (apb_presetn),
     .apb_rst_n   (apb_rst_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -99,7 +98,6 @@ module rdc_top
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .clk         (clk),
-    .rst_n       (rst_n),
     .core_rst_n  (core_rst_n),
     .run         (run),
     .hash0       (hash0),

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 P9's sign-off run; the scan gates in front of the partitions; P10, P11
-=====================================================================
+======================================================================
 
 This record covers the top's first sign-off run (run P9's routed
 database), the configuration entries and design changes that it called

@@ -1,6 +1,6 @@
-==============================================
+==================================================
 P5: rdc_chan clock tree, global and detailed route
-==============================================
+==================================================
 
 Run P5 is ``make chan-detail_route NUM_THREADS=8`` with the flow of commit
 e6df290 and the detailed-route fixes that followed it. It is the first run of

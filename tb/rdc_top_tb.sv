@@ -1600,6 +1600,143 @@ module rdc_top_tb;
     end
   endtask
 
+  // A core reset swept in 250 ps steps across the end of reads, from before
+  // the acknowledge to just after the edge where the APB side samples the
+  // answer. Every read ends with pslverr and zero data, or with the value.
+  task automatic test_core_reset_sweep();
+    bit [11:0] addrs [2];
+
+    addrs[0] = window(0, W_BGMAP);
+    addrs[1] = HASH1_LO;
+    max_cycles = cycle + 80000;
+
+    foreach (addrs[index]) begin
+      bit [31:0] rdata;
+      bit        slverr;
+      realtime   start_time;
+      realtime   sample_ns;
+      int        failed;
+      int        answered;
+
+      // sampling edge of an undisturbed read, from the falling edge that starts it
+      apb_write(addrs[index], 32'h0102_0304);
+      fork
+        apb_transfer(1'b0, addrs[index], '0, rdata, slverr);
+        begin
+          @(negedge apb_pclk);
+          start_time = $realtime;
+          @(posedge apb_pready);
+          sample_ns = $realtime - start_time;
+        end
+      join
+      $display("read of %h sampled %0.2f ns after it starts", addrs[index], sample_ns);
+
+      failed = 0;
+      answered = 0;
+      for (int step = 0; step <= 123; step++) begin
+        bit [31:0] value;
+        value = (32'h0a0b_0c0d ^ 32'(step << 9)) & 32'h3f3f_3f3f;
+        apb_write(addrs[index], value);
+        fork
+          apb_transfer(1'b0, addrs[index], '0, rdata, slverr);
+          begin
+            @(negedge apb_pclk);
+            #(sample_ns - 30.0 + 0.25 * step + 0.13);
+            pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+          end
+        join
+        wait_ready("core reset sweep");
+        repeat (2) @(posedge apb_pclk);
+
+        if (slverr && rdata !== '0) begin
+          fail($sformatf("read of %h ended with pslverr and data %h, core reset %0.2f ns before its sampling edge",
+                         addrs[index], rdata, 30.0 - 0.25 * step - 0.13));
+        end else if (!slverr && rdata !== value) begin
+          fail($sformatf("read of %h returned %h, expected %h, core reset %0.2f ns before its sampling edge",
+                         addrs[index], rdata, value, 30.0 - 0.25 * step - 0.13));
+        end
+        if (slverr) begin
+          failed++;
+        end else begin
+          answered++;
+        end
+      end
+
+      // the sweep must cross the last edge at which the reset still ends the read
+      $display("core reset across a read of %h: %0d with pslverr, %0d with the value", addrs[index], failed, answered);
+      if (failed == 0 || answered == 0) begin
+        fail($sformatf("core reset sweep over %h did not cross the end of the read", addrs[index]));
+      end
+    end
+  endtask
+
+  // An APB reset swept across the setup and access phases of a write of
+  // BGMAP, just after a write of CTRL, in 250 ps steps around the setup
+  // edge and the first access edge. The write is performed once or not at
+  // all, and CTRL keeps its value.
+  task automatic test_apb_reset_sweep();
+    bit [31:0] ctrl_value;
+    bit [31:0] previous;
+    bit [31:0] bgmap_now;
+    int        performed;
+    int        dropped;
+    real       offset;
+
+    max_cycles = cycle + 80000;
+    performed = 0;
+    dropped = 0;
+    offset = 0.13;
+
+    while (offset < 52.0) begin
+      bit [31:0] rdata;
+      bit        slverr;
+      bit        read_error;
+
+      // CTRL never holds 3, the value that the new data would leave there
+      ctrl_value = 32'((performed + dropped) % 3);
+      previous = (32'h0001_0203 + 32'((performed + dropped) << 8)) & 32'h3f3f_3f3f;
+      apb_write(window(0, W_BGMAP), previous);
+      apb_write(window(0, W_CTRL), ctrl_value);
+      fork
+        apb_transfer(1'b1, window(0, W_BGMAP), 32'h3f3f_3f3f, rdata, slverr);
+        begin
+          @(negedge apb_pclk);
+          #(offset);
+          pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+        end
+      join
+
+      apb_expect(window(0, W_CTRL), ctrl_value);
+      apb_transfer(1'b0, window(0, W_BGMAP), '0, bgmap_now, read_error);
+      if (read_error || (bgmap_now !== previous && bgmap_now !== 32'h3f3f_3f3f)) begin
+        fail($sformatf("BGMAP after an APB reset %0.2f ns into the write: %h pslverr %0d, expected %h or 3f3f3f3f",
+                       offset, bgmap_now, read_error, previous));
+      end else if (!slverr && bgmap_now !== 32'h3f3f_3f3f) begin
+        fail($sformatf("write ended without pslverr before the APB reset at %0.2f ns but BGMAP holds %h", offset,
+                       bgmap_now));
+      end
+      if (bgmap_now === 32'h3f3f_3f3f) begin
+        performed++;
+      end else begin
+        dropped++;
+      end
+
+      // fine steps around the setup edge and from the rise of penable to just after the first access edge
+      offset += ((offset > 3.0 && offset < 6.5) || (offset > 10.0 && offset < 16.5)) ? 0.25 : 1.0;
+    end
+
+    $display("APB reset across a write of BGMAP: performed %0d, not performed %0d", performed, dropped);
+    if (performed == 0 || dropped == 0) begin
+      fail("APB reset sweep did not cross the edge that decides whether the write is performed");
+    end
+    for (int chan = 0; chan < CHANS; chan++) begin
+      apb_expect(window(chan, W_CTRL), (chan == 0) ? ctrl_value : CTRL_RESET);
+      apb_expect(window(chan, W_BGMAP), (chan == 0) ? bgmap_now : BGMAP_RESET);
+    end
+    apb_write(window(0, W_CTRL), CTRL_RESET);
+    apb_write(window(0, W_BGMAP), BGMAP_RESET);
+  endtask
+
   // beats inside the reset window are ignored
   task automatic test_beat_in_reset();
     bit [35:0] addrs [$];
@@ -1818,7 +1955,7 @@ module rdc_top_tb;
     next_cycle(4);
 
     case (test)
-      "workload":       test_workload();
+      "workload":         test_workload();
       "latency": begin
         test_latency();
         test_room_latency();
@@ -1831,23 +1968,31 @@ module rdc_top_tb;
         test_forward();
         test_starve();
       end
-      "random":         test_random(seed, $test$plusargs("stall"));
-      "instep":         test_instep();
+      "random":           test_random(seed, $test$plusargs("stall"));
+      "instep":           test_instep();
       "apb": begin
         test_apb();
         test_hold();
         test_held_peak();
         test_subsets();
       end
-      "apb_core_reset": test_apb_core_reset();
-      "beat_in_reset":  test_beat_in_reset();
-      "core_reset":     test_core_reset();
-      "apb_reset":      test_apb_reset();
+      "apb_core_reset": begin
+        test_apb_core_reset();
+        test_core_reset_sweep();
+      end
+      "core_reset_sweep": test_core_reset_sweep();
+      "beat_in_reset":    test_beat_in_reset();
+      "core_reset":       test_core_reset();
+      "apb_reset": begin
+        test_apb_reset();
+        test_apb_reset_sweep();
+      end
+      "apb_reset_sweep":  test_apb_reset_sweep();
       "min_reset": begin
         test_min_reset();
         test_mode_reset();
       end
-      default:          fail($sformatf("unknown test %s", test));
+      default:            fail($sformatf("unknown test %s", test));
     endcase
 
     $display("cycles %0d requests %0d responses %0d bursts %0d beats %0d", cycle, stat_requests, stat_responses,

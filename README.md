@@ -89,8 +89,10 @@ routed ECO yet, so neither that check nor its sign-off has run, and it has no
 views.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
-section). Three changes since then, all in the top's return engines and
-crossbar for run P18, are listed there with their reasons.
+section). Five changes since then are listed there with their reasons: three
+in the top's return engines and crossbar for run P18, and two in the APB
+crossing for run B3 (its running-state synchronizers have no clear, and the
+answer and the held transfer change only with their toggles).
 
 ## Targets and results
 
@@ -159,7 +161,7 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the four-state simulation, the flow of `rdc_chan` through placement, the floorplan check, and `signoff run --early` on both levels |
+| `make ci` | the test command: lock, design, bench, mutants and coverage of both levels, the four-state simulation, the flow of `rdc_chan` through placement, the floorplan check, `signoff run --early` on both levels, and the top's synchronizer flops after the scan-flop swap (none may be a scan flop or on a chain) |
 | `make formal` | the match unit proof |
 | `make formal-pick` | the return engine's one-hot pick against the priority chain it replaced (both read from the history) |
 | `make model` | the Murphi protocol models (outside CI) |
