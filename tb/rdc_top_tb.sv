@@ -973,6 +973,61 @@ module rdc_top_tb;
     end
   endtask
 
+  // The same room of one, with the near and the far port each in another
+  // bank group than in the cycle before. Three ports allocate in group 0 and
+  // the near port in group 1. Then the near port's request to group 0 must
+  // take the room beside the far port's request to group 1, whatever the
+  // priority port.
+  task automatic test_room_swap();
+    bit [35:0] start;
+    start = 36'h5_a000_0000;
+    for (int chan = 0; chan < CHANS; chan++) begin
+      for (int near = 0; near < PORTS; near++) begin
+        for (int far = 0; far < PORTS; far++) begin
+          int        queue;
+          int        taken;
+          int        seen;
+          bit [35:0] addr;
+          if (far == near) begin
+            continue;
+          end
+          queue = chan * 4 + 2;
+
+          // group 1 from the near port, group 0 from the others, each in its own set
+          for (int port = 0; port < PORTS; port++) begin
+            start = find_addr(chan, port, (port == near) ? 1 : 0, start + 36'd4);
+            send(port, start, 2'b01);
+          end
+          next_cycle(1);
+          start = find_addr(chan, 4, 1, start + 36'd4);
+          send(far, start, 2'b01);
+          start = find_addr(chan, 5, 0, start + 36'd4);
+          send(near, start, 2'b01);
+          next_cycle(1);
+          addr = find_addr(chan, 6, 2, start + 36'd4);
+          start = addr;
+          send(near, addr, 2'b01);
+          while (request_pending[near] || request_source[near].size() > 0) begin
+            next_cycle(1);
+          end
+          taken = cycle;
+          seen = -1;
+          while (seen < 0 && cycle - taken < 40) begin
+            next_cycle(1);
+            if (sch_sampled[queue]) begin
+              seen = cycle;
+            end
+          end
+          if (seen - taken != 9) begin
+            fail($sformatf("channel %0d: port %0d behind a full-room allocation beside port %0d took %0d cycles to the scheduler, expected 9",
+                           chan, near, far, seen - taken));
+          end
+          drain();
+        end
+      end
+    end
+  endtask
+
   // Four allocations to one bank group, four to another, then four to the
   // first again, when its write buffer has room for one of them only.
   task automatic test_room_pairs();
@@ -1960,6 +2015,7 @@ module rdc_top_tb;
         test_latency();
         test_room_latency();
         test_room_pairs();
+        test_room_swap();
         test_follow();
       end
       "waiters": begin
