@@ -67,6 +67,9 @@ P18b   rdc_top, one-hot pick        global rt   -86.7     -975.1     -210.2  0  
 P18c   rdc_top, token registers     CTS         -724.0    -3,676.8   +5.5    n/a       n/a    82,152
 P18c   rdc_top, token registers     global rt   -295.3    -240,459   n/a     0         n/a    before repair
 B3     rdc_top, crossing resets     RTL         n/a       n/a        n/a     n/a       n/a    n/a
+B4     rdc_top, mutant tests        RTL         n/a       n/a        n/a     n/a       n/a    n/a
+P19    rdc_top, crossing mend       CTS         -3.8      -25.3      -3.0    n/a       n/a    82,022
+P19    rdc_top, crossing mend       global rt   -109.6    -22,770.2  -278.1  0         n/a    83,814
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -85,4 +88,6 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p17_rebuild_after_machine_loss.rst`` (P17: both levels from an empty build folder after the machine loss; the partition's sign-off excerpt is ``p17_rdc_chan_signoff.txt``),
 ``e2_revision_b_exact.rst`` (E2: revision B's cap as an exact gate patch, proved against revision B's netlist),
 ``p18_return_engine_registers.rst`` (P18, P18b and P18c: registers in the return engines' pick; the CTS rows' WNS of P18 and P18c is a scan link from a port, and their functional figures are in the record),
-``b3_apb_crossing_resets.rst`` (B3: the APB crossing's synchronizers, answer and held transfer around both resets, with their assertions and reset sweeps).
+``b3_apb_crossing_resets.rst`` (B3: the APB crossing's synchronizers, answer and held transfer around both resets, with their assertions and reset sweeps),
+``b4_mutant_tests.rst`` (B4: the six surviving mutants of the top traced, a test of the room rule that catches one, and the reasons for the other five),
+``p19_top_crossing_mend.rst`` (P19: the top laid out to its global route with the APB crossing's mend and synchronizer flops off the chains; a timing run, whose netlist predates the mend's last two edits).

@@ -11,10 +11,10 @@ Returning data is staged at the top (`rdc_top`) and multicast through a 4x4
 crossbar to every waiter of the burst. Revision B adds a waiter cap as a
 functional ECO on revision A's routed partition.
 
-![rdc_top after placement](runs/img/rdc_top_placed.png)
+![rdc_top after placement](runs/img/rdc_top_p19b_placed.png)
 
-The picture shows `rdc_top` after placement in run P13 (made by
-`flow/picture.py`): the four partitions in one row with their channels free
+The picture shows `rdc_top` after placement in run P19b, the RTL on main (made
+by `flow/picture.py`): the four partitions in one row with their channels free
 of cells, the staging SRAM pairs in the south strip with their pin-escape
 channels free, the return engines below them, the crossbar where their beats
 meet, and each client port's output registers along the north edge above its
@@ -49,6 +49,18 @@ build folder up to its global route, with the same figures as run P16
 (setup -117.7 ps after the route's repair), and was not routed further,
 since the causes below need fixing first.
 
+Run P15's layout predates the mend of the APB crossing (run B3): in it the
+running-state synchronizers are cleared by the reset pins, and the request
+and acknowledge synchronizers are scan flops on chains. Run P19 laid the
+top out again with the mend and the flow that keeps synchronizer flops
+plain and off the chains, up to its global route. Its netlist was
+synthesized before the last two RTL edits of the mend, so it is a timing
+run only: setup -3.8 ps at the tree stage and -109.6 ps after the route's
+repair. Run P19b lays out the RTL on main with the same flow (setup -20.1 ps
+at its tree stage) and was in its global route when this was written. The
+top has no routed layout of the RTL on main yet, and no sign-off run since
+P15.
+
 The top's timing misses have three known causes:
 
 - the return engines' round-robin pick drove the partitions'
@@ -60,10 +72,10 @@ The top's timing misses have three known causes:
   then reads -89.9 and -86.7 ps after its repair (runs P18 and P18b), and
   the next worst path is the request and grant loop between the partitions'
   list registers, the crossbar and the engines' entry flags. The token
-  registers (run P18c, the RTL on main) met the token path at the tree
-  stage, but moved the crossbar's wire behind its arbitration: the global
-  route read -295.3 ps before its repair, whose result was not in when this
-  was written;
+  registers (the RTL on main) met the token path at the tree stage, but
+  run P19, which has them, reads -109.6 ps after the route's repair, worse
+  than run P18b without them; its worst endpoints are the request and
+  grant loop's entry flags;
 - the clock tree's branches between the staging SRAMs and under the
   partitions arrive up to 172 ps later on routed wires than on the tree
   stage's estimate, which no repair before the detailed route sees (hold
@@ -104,8 +116,8 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14, P15, P17 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers) | P9, P10, P11, P13, P14, P15, P16, P17, P18 |
-| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free) | P9, P10, P13, P14, P15 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers); -3.8 ps after P19's tree and -109.6 ps at its global route after setup repair (flow; the APB crossing's mend, netlist before its last two edits) | P9, P10, P11, P13, P14, P15, P16, P17, P18, P19 |
+| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics) | P9, P10, P13, P14, P15, P19 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
