@@ -70,6 +70,8 @@ B3     rdc_top, crossing resets     RTL         n/a       n/a        n/a     n/a
 B4     rdc_top, mutant tests        RTL         n/a       n/a        n/a     n/a       n/a    n/a
 P19    rdc_top, crossing mend       CTS         -3.8      -25.3      -3.0    n/a       n/a    82,022
 P19    rdc_top, crossing mend       global rt   -109.6    -22,770.2  -278.1  0         n/a    83,814
+P20    rdc_top, RTL on main         CTS         -20.1     -368.2     +9.5    n/a       n/a    82,083
+P20    rdc_top, RTL on main         global rt   -76.3     -7,368.0   -117.4  0         n/a    83,620
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -90,4 +92,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p18_return_engine_registers.rst`` (P18, P18b and P18c: registers in the return engines' pick; the CTS rows' WNS of P18 and P18c is a scan link from a port, and their functional figures are in the record),
 ``b3_apb_crossing_resets.rst`` (B3: the APB crossing's synchronizers, answer and held transfer around both resets, with their assertions and reset sweeps),
 ``b4_mutant_tests.rst`` (B4: the six surviving mutants of the top traced, a test of the room rule that catches one, and the reasons for the other five),
-``p19_top_crossing_mend.rst`` (P19: the top laid out to its global route with the APB crossing's mend and synchronizer flops off the chains; a timing run, whose netlist predates the mend's last two edits).
+``p19_top_crossing_mend.rst`` (P19: the top laid out to its global route with the APB crossing's mend and synchronizer flops off the chains; a timing run, whose netlist predates the mend's last two edits),
+``p20_top_routed_mend.rst`` (P20: the top laid out from the RTL on main with the APB crossing's mend, beside a rebuild of the partition).

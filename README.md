@@ -14,7 +14,7 @@ functional ECO on revision A's routed partition.
 ![rdc_top after placement](runs/img/rdc_top_p19b_placed.png)
 
 The picture shows `rdc_top` after placement in run P19b, the RTL on main (made
-by `flow/picture.py`): the four partitions in one row with their channels free
+by `flow/picture.py`; run P20's placement gives the same file byte for byte): the four partitions in one row with their channels free
 of cells, the staging SRAM pairs in the south strip with their pin-escape
 channels free, the return engines below them, the crossbar where their beats
 meet, and each client port's output registers along the north edge above its
@@ -51,15 +51,16 @@ since the causes below need fixing first.
 
 Run P15's layout predates the mend of the APB crossing (run B3): in it the
 running-state synchronizers are cleared by the reset pins, and the request
-and acknowledge synchronizers are scan flops on chains. Run P19 laid the
-top out again with the mend and the flow that keeps synchronizer flops
-plain and off the chains, up to its global route. Its netlist was
-synthesized before the last two RTL edits of the mend, so it is a timing
-run only: setup -3.8 ps at the tree stage and -109.6 ps after the route's
-repair. Run P19b lays out the RTL on main with the same flow (setup -20.1 ps
-at its tree stage) and was in its global route when this was written. The
-top has no routed layout of the RTL on main yet, and no sign-off run since
-P15.
+and acknowledge synchronizers are scan flops on chains. Run P20 lays out the
+RTL on main (commit 3df36da) from an empty build folder with the flow that
+keeps synchronizer flops plain and off the chains (12 found, none a scan
+flop or on a chain). Its tree stage reads setup -20.1 ps and hold +9.5 ps,
+and its global route has no overflow and reads setup -76.3 ps after the
+route's repair and hold -117.4 ps on the route's parasitics. Its detailed
+route had not ended when this was written, so the top has no routed layout
+of the RTL on main yet, and no sign-off run since P15. Runs P19 (a netlist
+from before the mend's last two edits) and P19b (lost with the machine in
+its global route) went no further than the global route.
 
 The top's timing misses have three known causes:
 
@@ -72,14 +73,15 @@ The top's timing misses have three known causes:
   then reads -89.9 and -86.7 ps after its repair (runs P18 and P18b), and
   the next worst path is the request and grant loop between the partitions'
   list registers, the crossbar and the engines' entry flags. The token
-  registers (the RTL on main) met the token path at the tree stage, but
-  run P19, which has them, reads -109.6 ps after the route's repair, worse
-  than run P18b without them; its worst endpoints are the request and
-  grant loop's entry flags;
+  registers (the RTL on main) met the token path at the tree stage. With
+  them, run P19 reads -109.6 ps after the route's repair and run P20 -76.3
+  ps, against -86.7 ps for run P18b without them; the runs differ in
+  placement, so none isolates the registers' effect, and the worst
+  endpoints of all three are the request and grant loop's entry flags;
 - the clock tree's branches between the staging SRAMs and under the
   partitions arrive up to 172 ps later on routed wires than on the tree
-  stage's estimate, which no repair before the detailed route sees (hold
-  and port skew, run P15);
+  stage's estimate (149.9 ps on run P20's tree), which no repair before the
+  detailed route sees (hold and port skew, runs P15 and P20);
 - the crossbar's long output nets (slew, run P15).
 
 The top's ECO stage repairs slew, setup and hold on the routed database with
@@ -116,11 +118,11 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14, P15, P17 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers); -3.8 ps after P19's tree and -109.6 ps at its global route after setup repair (flow; the APB crossing's mend, netlist before its last two edits) | P9, P10, P11, P13, P14, P15, P16, P17, P18, P19 |
-| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics) | P9, P10, P13, P14, P15, P19 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers); -3.8 ps after P19's tree and -109.6 ps at its global route after setup repair (flow; the APB crossing's mend, netlist before its last two edits); -20.1 ps after P20's tree and -76.3 ps at its global route after setup repair (flow; the RTL on main) | P9, P10, P11, P13, P14, P15, P16, P17, P18, P19, P20 |
+| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics); +9.5 ps after P20's tree (13,491 buffers; flow) and -117.4 ps at its global route (flow, test ports free; the crossbar's held beats between the staging SRAMs clocked 228 ps after their launch) | P9, P10, P13, P14, P15, P19, P20 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
-| Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70) | P10 |
+| Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70; P20: 0) | P10, P20 |
 | Detailed-route violations, rdc_top | 0 | 0 (P15, flow's detailed route; P9: sign-off routing check passes) | P9, P15 |
 | Pin slew, rdc_top | <= 0.32 ns | 0.871 ns worst, 1,787 pins over at SS (P15 sign-off); 1.745 ns worst, 1,007 pins over (crossbar outputs routed around the partitions) (P9); 642 misses repaired at global route (P11, flow) | P9, P11, P15 |
 | Clock skew at port registers, rdc_top | <= 62.5 ps | 101.8 ps (slow corner, P15 sign-off; 315 of 4,050 port registers over); 276 ps (slow corner) (P9); two-tap tree: register groups 546 to 589 ps after the tree stage (P13 trial, placement parasitics) | P9, P13, P15 |
