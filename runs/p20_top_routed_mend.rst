@@ -93,6 +93,35 @@ P19 with them. The three runs differ in placement, so none of them
 isolates the registers' effect, and the worst path of all three is the
 request and grant loop.
 
+The request and grant loop, traced
+==================================
+
+A scratch session (``report_checks``, slow corner alone, placement
+estimates with clock wires at M5's resistance and the test ports held at
+0) on the global route's database reads -109.3 ps at
+``u_return0/ret_free_valid``, from ``u_chan3``'s ``wl_record[218]``. The
+path, in ps from the clock edge at the clock port::
+
+    u_chan3/clk (the partition's clock pin)           228.4
+    u_chan3/wl_record[218] (the view's clock to       770.7   (+542.3)
+      output, 513 to 535 ps at SS for light loads)
+    u_return3: the port's covering terms and          1125.0   (+354.3)
+      request, two wire buffers across the die
+    u_xbar: the arbitration over four engines         1287.8   (+162.8)
+    u_return0: grant into the update, two wire        1803.9   (+516.1)
+      buffers, this_done and the free flag
+    capture at u_return0/ret_free_valid/CLK           1742.8   (setup
+                                                                 1694.7)
+
+So the partition's list register launches 542 ps after the partition's
+clock pin, and the top's share of the cycle (from the partition's pin to
+the capturing register) is 1,033 ps of logic and wire through three
+units, two of them far apart. The list register inside the partition is
+behind the waiter's clock gate (``u_list_gate``), and the view's arc
+includes the partition's own clock insertion. No run has yet tried a
+register on this path at the top; the return latency is 7 cycles against
+the specification's 8 (run B1), so one cycle is free for it.
+
 Run P20's placement gives the same picture as run P19b's byte for byte
 (``flow/picture.py`` on the placed database against
 ``img/rdc_top_p19b_placed.png``), and its tree stage the same figures.
