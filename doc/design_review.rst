@@ -81,7 +81,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - Two channels at full rate whose due beats both go to port 0. With one read slot fixed at write + 3 the slot is lost. With uniformly random ports only about 2.7 of 4 ports are used, about 70 GB/s.
      - high
      - Each cycle's staging read is chosen among the new beat and the staged beats that still owe a port, and the beat is multicast to every free owed port. The rate is bound for evenly spread traffic, and random traffic is checked with its rate reported.
-     - ``rdc_top_tb +test=workload`` (102.4 GB/s), ``rdc_top_tb +test=random`` (55.6 GB/s reported)
+     - ``rdc_top_tb +test=workload`` (102.4 GB/s), ``rdc_top_tb +test=random`` (54.5 GB/s reported, run B5)
      - passes
    * - R11
      - The 15 um channel between a staging pair faced 1,040 signal pins and held the return engine, about 1,060 nets against 962 vertical tracks before power and cells.
@@ -93,7 +93,7 @@ by testbench and plusarg. A check that has not run yet is marked "to run". Resul
      - Evenly spread traffic whose channels return beats in step over ports 0, 1, 2 and 3. Each cycle's beats want one port, and a beat that loses can be read again only at an edge of its SRAM's parity, so the return rate falls far below the full rate.
      - medium
      - None. The parity rule is kept because the single-port staging SRAMs allow one access per cycle and the rule keeps reads and writes apart. It is a known limit that stays open. The full rate holds for traffic whose channels return beats for distinct ports in each cycle.
-     - ``rdc_top_tb +test=instep`` checks every delivery and measures 34.7 GB/s, a third of the full rate (run B1), on the stream given in the specification, Throughput; ``+test=workload`` holds the full rate
+     - ``rdc_top_tb +test=instep`` checks every delivery and measures 36.1 GB/s, about a third of the full rate (run B5), on the stream given in the specification, Throughput; ``+test=workload`` holds the full rate
      - open, listed
    * - S2
      - With port 0 always first, a port 3 lookup held by a full set is retried after ports 0 to 2 in every cycle, and they keep taking each freed way. Port 3 starves.

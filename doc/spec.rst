@@ -380,13 +380,16 @@ beat for 63 cycles in a row, and that channel holds it until the port is
 granted to it. While a channel holds the token, the port is granted to no other
 channel. The beat is read from staging at X+3, reaches the crossbar output
 register at X+4 and the client output register at X+5. For the first beat of
-a lone burst X is t+1, which gives the latency above. Owed ports that were not
-granted stay owed, and the beat is read again later with its list.
+a lone burst X is t+1, which gives the latency above. The ports that were
+not granted are registered with the beat at X+3, and its delivery record and
+free are written from that register at X+4. Owed ports that were not granted
+stay owed, and the beat is read again later with its list.
 
-A beat is not chosen again from its choice until its list has arrived. The
-engine keeps a busy flag per entry and sector for this, registered one cycle
-ahead from the values that the engine's two stage registers and the
-partition's list register take on the next edge. The choice then starts from
+A beat is not chosen again from its choice until its delivery record has
+been written. The engine keeps a busy flag per entry and sector for this,
+registered one cycle ahead from the values that the engine's two stage
+registers, the partition's list register and the engine's grant register
+take on the next edge. The choice then starts from
 registers alone. An assertion in the engine compares the flags with the
 stages in every cycle after ``run`` rises. For the same reason each engine
 holds its own copy of the port tokens, registered from the crossbar's next
@@ -416,8 +419,8 @@ fixed SRAM parity is a known limit. When all four channels return beats in
 the same port order at the same time, most beats lose their port, and a beat
 that loses can be read again only at an edge of its SRAM's parity.
 
-The top testbench's in-step test measures such a stream at 34.7 GB/s (run B1),
-1.35 deliveries per cycle and a third of the full rate. Each client port offers
+The top testbench's in-step test measures such a stream at 36.1 GB/s (run B5),
+1.41 deliveries per cycle and about a third of the full rate. Each client port offers
 one single-sector request per cycle to a new address, so nothing merges, and
 from two cycles later every channel that holds a burst of the cycle's port
 returns one beat, with the ports in the order 0, 1, 2, 3. A stream in which
@@ -800,6 +803,13 @@ P18         Port tokens registered beside each return         Runs P18 and P18b'
             registers                                         about 200 ps of wire into the pick
                                                               and ``ret_read_entry`` (-57.6 and
                                                               -55.7 ps; +10.0 ps, run P18c)
+P23         Return engine's ports left owed registered with   Run P20's global route: the worst
+            the listed beat (grant register), and the         path ran from a partition's list
+            delivery record and the free written from it one  register through the engine's
+            cycle later; the beat stays busy until then       request and the crossbar's
+                                                              arbitration into another engine's
+                                                              entry flags and free (-76.3 ps
+                                                              after repair, 215 endpoints)
 B3          The running-state synchronizers of the APB        A reset pin cleared them between
             crossing have no clear, and ``rdc_apb`` takes     edges of their clock, into the
             neither reset pin                                 request toggle, the held transfer
@@ -818,3 +828,10 @@ every bench run. The two changes of run B3 differ only around a reset, where the
 interface specification's Resets gives the outcomes. The one-hot pick is proved
 equal to the priority chain that it replaces, register for register (``make
 formal-pick``).
+
+The grant register of run P23 keeps a beat busy, and its entry allocated, one
+cycle longer. The return latency (7 cycles) and the workload's figures (four
+lookups and four bursts per cycle, 102.4 GB/s) are unchanged, and the busy
+flag assertion holds in every bench run (run B5). The in-step test measures
+36.1 GB/s against 34.7 GB/s before, and the first random test 54.5 GB/s
+against 55.6 GB/s.

@@ -131,6 +131,10 @@ module rdc_return
   logic               stage2_sector;
   logic               stage3_sector;
   logic [3:0]         stage3_owed;
+  logic               stage4_valid;
+  logic [ENTRY_W-1:0] stage4_entry;
+  logic               stage4_sector;
+  logic [MASK_W-1:0]  stage4_mask;
 
   // ------------------------------------------------------------
   // Delivery records
@@ -158,7 +162,7 @@ module rdc_return
     logic       lower_bank;
 
     assign new_hit    = beat_valid & (beat_entry == ENTRY_W'(entry));
-    assign update_hit = stage3_valid & (stage3_entry == ENTRY_W'(entry));
+    assign update_hit = stage4_valid & (stage4_entry == ENTRY_W'(entry));
 
     rdc_clock_gate u_entry_gate (
       .clk     (clk),
@@ -174,8 +178,8 @@ module rdc_return
         listed <= '0;
       end else begin
         if (update_hit) begin
-          listed[stage3_sector] <= 1'b1;
-          owed[stage3_sector]   <= update_owed;
+          listed[stage4_sector] <= 1'b1;
+          owed[stage4_sector]   <= update_owed;
           if (update_free) begin
             staged <= '0;
             listed <= '0;
@@ -305,11 +309,12 @@ module rdc_return
   // ------------------------------------------------------------
   // Beats between choice and update
   // ------------------------------------------------------------
-  // A beat is busy from its choice until the partition's list register
-  // (stage 3) has returned its list. Each flag is registered from the values
-  // that the stages take on the next edge: stage 1 takes this cycle's choice,
-  // stage 2 takes stage 1, and the list register, two registers inside the
-  // partition behind its return register, takes stage 2. So the choice reads
+  // A beat is busy from its choice until its delivery record is written
+  // from the grant register (stage 4). Each flag is registered from the
+  // values that the stages take on the next edge: stage 1 takes this cycle's
+  // choice, stage 2 takes stage 1, the list register, two registers inside
+  // the partition behind its return register, takes stage 2, and the grant
+  // register takes the list register (stage 3). So the choice reads
   // registered flags, and no comparison of the stages lies between the stage
   // registers and ret_read_entry (run P17's worst path at the global route).
   logic [ENTRIES-1:0] busy0_ref;
@@ -324,21 +329,25 @@ module rdc_return
         busy0[entry] <= (choose_staged & pick_onehot[entry] & ~eligible_sector[entry])
                       | (choose_new & beat_entry == ENTRY_W'(entry) & ~beat_sector)
                       | (stage1_valid & stage1_entry == ENTRY_W'(entry) & ~stage1_sector)
-                      | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector);
+                      | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector)
+                      | (stage3_valid & stage3_entry == ENTRY_W'(entry) & ~stage3_sector);
         busy1[entry] <= (choose_staged & pick_onehot[entry] & eligible_sector[entry])
                       | (choose_new & beat_entry == ENTRY_W'(entry) & beat_sector)
                       | (stage1_valid & stage1_entry == ENTRY_W'(entry) & stage1_sector)
-                      | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector);
+                      | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector)
+                      | (stage3_valid & stage3_entry == ENTRY_W'(entry) & stage3_sector);
       end
     end
 
     // the flags as the stages give them in the same cycle, for the assertion
     assign busy0_ref[entry] = (stage1_valid & stage1_entry == ENTRY_W'(entry) & ~stage1_sector)
                             | (stage2_valid & stage2_entry == ENTRY_W'(entry) & ~stage2_sector)
-                            | (stage3_valid & stage3_entry == ENTRY_W'(entry) & ~stage3_sector);
+                            | (stage3_valid & stage3_entry == ENTRY_W'(entry) & ~stage3_sector)
+                            | (stage4_valid & stage4_entry == ENTRY_W'(entry) & ~stage4_sector);
     assign busy1_ref[entry] = (stage1_valid & stage1_entry == ENTRY_W'(entry) & stage1_sector)
                             | (stage2_valid & stage2_entry == ENTRY_W'(entry) & stage2_sector)
-                            | (stage3_valid & stage3_entry == ENTRY_W'(entry) & stage3_sector);
+                            | (stage3_valid & stage3_entry == ENTRY_W'(entry) & stage3_sector)
+                            | (stage4_valid & stage4_entry == ENTRY_W'(entry) & stage4_sector);
   end
 
   // The registered flags equal the stages' comparison in every cycle once
@@ -398,31 +407,53 @@ module rdc_return
   end
 
   // ------------------------------------------------------------
-  // Update and free
+  // Grant register and update
   // ------------------------------------------------------------
+  // The ports that the crossbar did not grant are registered with the listed
+  // beat (stage 4), and the delivery record and the free are written from
+  // that register one cycle later. So the request and grant loop (a
+  // partition's list register, the engine's request, the crossbar's
+  // arbitration across the die) ends at a register beside the crossbar's
+  // grant, not in the entry flags and the free behind it (run P20's worst
+  // path at the global route). The beat stays busy until the record is
+  // written, so no choice reads its record in between.
   logic               other_sector;
   logic [INDEX_W-1:0] other_index;
   logic               other_done;
   logic               this_done;
 
-  assign other_sector = ~stage3_sector;
-  assign update_owed  = request & ~grant;
-  assign this_done    = (update_owed == '0) | ~wl_mask[stage3_sector];
-  assign other_index  = stage3_entry[INDEX_W-1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_entry  <= stage3_entry;
+    stage4_sector <= stage3_sector;
+    stage4_mask   <= wl_mask;
+    update_owed   <= request & ~grant;
+  end
+
+  assign other_sector = ~stage4_sector;
+  assign this_done    = (update_owed == '0) | ~stage4_mask[stage4_sector];
+  assign other_index  = stage4_entry[INDEX_W-1:0];
   assign other_done   = other_sector ? (staged1[other_index] & listed1[other_index] & (owed1[other_index*4 +: 4] == '0))
                                      : (staged0[other_index] & listed0[other_index] & (owed0[other_index*4 +: 4] == '0));
-  assign update_free  = this_done & (other_done | ~wl_mask[other_sector]);
+  assign update_free  = this_done & (other_done | ~stage4_mask[other_sector]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_free_valid <= 1'b0;
     end else begin
-      ret_free_valid <= stage3_valid & update_free;
+      ret_free_valid <= stage4_valid & update_free;
     end
   end
 
   always_ff @(posedge clk) begin
-    ret_free_entry <= stage3_entry;
+    ret_free_entry <= stage4_entry;
   end
 
   // ------------------------------------------------------------

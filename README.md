@@ -103,10 +103,11 @@ routed ECO yet, so neither that check nor its sign-off has run, and it has no
 views.
 
 The RTL is frozen at commit 7ef76c0 (see the specification's RTL freeze
-section). Five changes since then are listed there with their reasons: three
-in the top's return engines and crossbar for run P18, and two in the APB
+section). Six changes since then are listed there with their reasons: three
+in the top's return engines and crossbar for run P18, two in the APB
 crossing for run B3 (its running-state synchronizers have no clear, and the
-answer and the held transfer change only with their toggles).
+answer and the held transfer change only with their toggles), and the return
+engines' grant register for run P23 (benches: run B5).
 
 ## Targets and results
 
@@ -130,11 +131,11 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Pin slew, rdc_chan | <= 0.32 ns | 0.2956 ns worst (SS) | P8 |
 | Port buffers, rdc_chan | every port | every port buffered | P8 |
 | Clock skew at port registers, rdc_chan | <= 62.5 ps | 51.4 ps (slow corner) | P8 |
-| Lookups per cycle (workload) | >= 3.98 | 4.00 | B1 |
-| Bursts per cycle (workload) | >= 3.98 | 4.00 | B1 |
-| Return data (workload) | >= 102.0 GB/s | 102.4 GB/s | B1 |
-| Request latency, north pins to scheduler | <= 10 cycles | 9 | B1 |
-| Return latency, south pins to first waiter | <= 8 cycles | 7 | B1 |
+| Lookups per cycle (workload) | >= 3.98 | 4.00 | B1, B5 |
+| Bursts per cycle (workload) | >= 3.98 | 4.00 | B1, B5 |
+| Return data (workload) | >= 102.0 GB/s | 102.4 GB/s | B1, B5 |
+| Request latency, north pins to scheduler | <= 10 cycles | 9 | B1, B5 |
+| Return latency, south pins to first waiter | <= 8 cycles | 7 | B1, B5 |
 | Partition utilization | 52% | 52% at the floorplan, 61.0% routed (own check allows 60%: miss) | P6 |
 | Top outline | about 2:1, long edges N/S | 568.1 x 278.6 um (2.04) | P3 |
 | Channels between partitions | <= 12 um | 11.66 um | P3 |
