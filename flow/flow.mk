@@ -67,10 +67,10 @@ rdc_top.cts           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MAR
                          CLOCK_PORTS="clk apb_pclk" MAX_DISPLACEMENT="600 300" \
                          $(rdc_top.block_libs)
 rdc_top.cts_script    := $(FLOW_DIR)/rdc_top/cts.tcl
-rdc_top.global_route  := $(rdc_top.cts) ROUTE_ITERATIONS=30 ROUTE_REPAIR_TIMING=1 ROUTE_HOLD_MARGIN=40 \
+rdc_top.global_route  := $(rdc_top.cts) ROUTE_ITERATIONS=30 ROUTE_REPAIR_TIMING=1 ROUTE_HOLD_MARGIN=20 \
                          ROUTE_ADJUSTMENTS="M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15"
 rdc_top.global_route_script := $(FLOW_DIR)/rdc_top/global_route.tcl
-rdc_top.global_route_sources := $(FLOW_DIR)/port_buffers.tcl
+rdc_top.global_route_sources := $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/spef_nets.py
 rdc_top.detail_route  := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 $(rdc_top.block_libs)
 rdc_top.eco           := SDC=constraints/rdc_top.func.sdc TOP_LAYER=M7 SETUP_MARGIN=5 HOLD_MARGIN=10 \
                          CLOCK_PORTS="clk apb_pclk" MAX_DISPLACEMENT="600 300" $(rdc_top.block_libs) \

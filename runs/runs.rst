@@ -73,6 +73,8 @@ P19    rdc_top, crossing mend       global rt   -109.6    -22,770.2  -278.1  0  
 P20    rdc_top, RTL on main         CTS         -20.1     -368.2     +9.5    n/a       n/a    82,083
 P20    rdc_top, RTL on main         global rt   -76.3     -7,368.0   -117.4  0         n/a    83,620
 B5     rdc_top, grant register      RTL         n/a       n/a        n/a     n/a       n/a    n/a
+P23    rdc_top, grant register      CTS         +9.8      0.0        +7.7    n/a       n/a    81,817
+P23    rdc_top, grant register      global rt   +10.1     n/a        failed  0         n/a    stopped
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -95,4 +97,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``b4_mutant_tests.rst`` (B4: the six surviving mutants of the top traced, a test of the room rule that catches one, and the reasons for the other five),
 ``p19_top_crossing_mend.rst`` (P19: the top laid out to its global route with the APB crossing's mend and synchronizer flops off the chains; a timing run, whose netlist predates the mend's last two edits),
 ``p20_top_routed_mend.rst`` (P20: the top laid out from the RTL on main with the APB crossing's mend, beside a rebuild of the partition),
-``b5_grant_register.rst`` (B5: the return engines' grant register on the benches, mutants and coverage).
+``b5_grant_register.rst`` (B5: the return engines' grant register on the benches, mutants and coverage),
+``p23_grant_register_route_hold.rst`` (P23: the top laid out with the grant register, its global route's hold repair failing legalisation, the clock on the route, and P24: hold repair on the route's parasitics).

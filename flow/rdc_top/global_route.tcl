@@ -90,6 +90,38 @@ proc global_route {args} {
 # shift paths into the scan inputs get their hold buffers too. With
 # ROUTE_REPAIR_TIMING = 0 the stage repairs slew, capacitance and fanout
 # only.
+# The route's parasitics of every net, written as SPEF for each corner and
+# read back over placement estimates. A net that has an instance's name is
+# left to the estimate, since SPEF reads its nodes (name:index) as that
+# instance's pins.
+set ::spef_nets_script [file normalize [file dirname [info script]]/../spef_nets.py]
+
+proc read_route_parasitics {prefix} {
+  estimate_parasitics -global_routing -spef_file $prefix.spef
+  set block [ord::get_db_block]
+  set file [open $prefix.nets w]
+  set left 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} {
+      puts $file [$net getName]
+    } else {
+      incr left
+    }
+  }
+  close $file
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set routed ${prefix}_$corner.spef
+    if {![file exists $routed]} {
+      error "read_route_parasitics: no $routed"
+    }
+    exec python3 $::spef_nets_script $routed $prefix.nets $prefix.$corner.spef >@ stdout 2>@ stderr
+    file delete $routed
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+  puts "route parasitics read for every net but $left named as an instance"
+}
+
 rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {!$::env(ROUTE_REPAIR_TIMING)} {
@@ -104,35 +136,49 @@ proc repair_timing {args} {
     if {[llength $port_buffers]} {
       unset_dont_touch $port_buffers
     }
-    # Hold is repaired on placement parasitics inside one incremental
-    # route. On the route's own parasitics the router rerouted the nets of
-    # each buffer as it was inserted: run P13's hold repair took 3 h 40 min
-    # for -75.9 to -8.7 ps (a stack trace showed FastRoute's maze route
-    # under the parasitics update). Here the router collects the changed
-    # nets and routes them once, after legalisation. Placement estimates
-    # read hold better than the route does, so the repair aims at its own
-    # margin (ROUTE_HOLD_MARGIN): a scratch trial of this sequence on run
-    # P14's partition tree database, at 40 ps, took hold on the route's
-    # parasitics from -4.8 to +13.7 ps with 4,014 buffers, and every net
-    # had a guide after the one incremental route. The hold that this
-    # leaves on the route's parasitics is reported below; the top has no
-    # repair on its routed database yet, so sign-off measures what remains.
+    # Hold is repaired on the first route's own parasitics, read back as
+    # SPEF, inside one incremental route: nets that the repair changes or
+    # adds are estimated from placement, every other net keeps its routed
+    # parasitics, and the router collects the changed nets and routes them
+    # once, after legalisation. Repair with the router updating the
+    # parasitics itself rerouted each buffer's nets as it was inserted (run
+    # P13: 3 h 40 min). Placement estimates alone, the clock wires on M5,
+    # clock the crossbar's held beats about 100 ps earlier than the route
+    # does (run P23's tree database, fast corner: u_xbar/g_port[1].hold_tag
+    # [38] at 312.7 ps against 413.9 ps; hold with the test ports free
+    # -31.8 ps on the estimate, -71.1 ps on the route), since the clock
+    # nets between the SRAMs and under the partitions go round them once
+    # routed; a repair on such estimates left -117.4 ps on the route (run
+    # P20). Placement estimates for the data nets with routed clock nets
+    # read -194.0 ps, the data being faster on estimates than routed.
     set index [lsearch -exact $args -hold_margin]
     if {$index < 0} {
       error "repair_timing -hold: no -hold_margin in '$args'"
     }
     lset args [expr {$index + 1}] $::env(ROUTE_HOLD_MARGIN)
-    # The placement estimate takes the clock wires on M5, as the tree stage
-    # does. With the platform's clock resistance (51 ohm/um, from the
-    # setup file that every stage reads) run P14's first start read hold
-    # at -273.6 ps, 14,280 endpoints under the margin; the tree stage had
-    # met hold on M5 estimates, and its database read the same way clocked
-    # u_return0's entry flags at 799 ps at the fast corner.
+    # The platform's delay cells (HB1xp67 to HB4xp67, LVT) are free to the
+    # hold repair alone. With BUFx2 only, a trial in run P23's record
+    # needed 11,101 buffers for +20 ps, and legalisation then failed beside
+    # the staging SRAMs (DPL-0036), as did run P23's repair on estimates
+    # with 15,757; with the delay cells it needed 7,014 (6,242 of them
+    # HB4xp67) and legalised. Each is one library cell for each corner.
+    set delay_names {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set delay_cells [get_lib_cells $delay_names]
+    set found {}
+    foreach cell $delay_cells {
+      lappend found [get_property $cell name]
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != [llength $delay_names]} {
+      error "repair_timing -hold: delay cells found: $found, of $delay_names"
+    }
     set_wire_rc -clock -layer M5
     flow_global_route -start_incremental
-    estimate_parasitics -placement
+    read_route_parasitics [file rootname $::env(OUT)]_parasitics
     report_worst_slack -min -digits 1
+    unset_dont_use $delay_cells
     flow_repair_timing {*}$args
+    set_dont_use $delay_cells
     report_worst_slack -min -digits 1
     detailed_placement
     flow_global_route -end_incremental -allow_congestion

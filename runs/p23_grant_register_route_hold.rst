@@ -1,0 +1,118 @@
+========================================================================
+P23 and P24: the grant register laid out, and hold repair on the route
+========================================================================
+
+Run P23 lays ``rdc_top`` out from an empty build folder with the RTL of
+commit 34f3552 (the return engines' grant register, RTL freeze table row
+P23) and the committed flow of that commit:
+``make top-global_route CHAN_VIEW_SOURCE=delivered NUM_THREADS=8``, on a new
+machine. Run P24 starts from the output of run P23's tree stage with the global-route
+stage changed as below (a worktree whose ``build/`` holds run P23's stage
+files, so that only the global-route stage ran again). Figures are the
+flow's own reports unless a line names a scratch session.
+
+Run P22, the same RTL change laid out in a worktree in the previous session,
+read +10.1 ps after the global route's setup repair; it was lost with that
+machine before its record landed, and run P23 repeats it from committed
+files.
+
+Up to the tree
+==============
+
+Synthesis gave 43,619 cells (run P20: 42,304). The tree stage read setup
++9.8 ps and hold +7.7 ps after 9,275 hold buffers, design area 81,817 um2
+(53%); its repair started from -374.9 ps at ``u_chan0/ret_read_entry[4]``
+(220 endpoints). Run P20's tree stage read -20.1 ps and +9.5 ps.
+
+Global route of run P23
+=======================
+
+=========================================  =========  =========
+Figure                                     P20        P23
+=========================================  =========  =========
+Setup before the route's repair (ps)       -99.6      -137.2
+Setup after the route's repair (ps)        -76.3      +10.1
+Failing setup endpoints after it           215        0
+Hold buffers of the route's hold repair    1,368      15,757
+=========================================  =========  =========
+
+The first route had no overflow (17.9% of the resources). Before the repair the worst endpoint is ``u_return3/token[3]`` (28
+endpoints), and the repair met setup with 46 buffers and 326 resized cells.
+The request and grant loop of run P20 (-76.3 ps, 215 endpoints) no longer
+appears among the failing endpoints.
+
+The hold repair on placement estimates (clock wires on M5, margin 40 ps)
+found 13,278 endpoints inside its margin, inserted 15,757 buffers and
+stopped at -21.6 ps (``RSZ-0064``, on ``u_reset/core_stage``'s scan enable,
+which it sees free). Legalisation then failed on one cell,
+``u_return2/place18658`` (``DPL-0036``), and the stage stopped. So the
+committed flow of commit 34f3552 does not pass the top's global route.
+
+The clock on the route
+======================
+
+A scratch session on run P23's tree database as written before the
+stage's repairs (``cts_tree.odb``) routed it globally with the
+stage's layers and compared each clock net's driver and wire delay on the
+tree stage's estimate (clock wires on M5) with those on the route's
+parasitics, at the fast corner. Of 1,629 clock nets, 15 are more than 20 ps
+slower on the route. Two causes show in the route's guides:
+
+- Leaf nets, which drive registers, are routed on the signal layers (the
+  global router gives the clock layers M4 to M7 only to nets that drive no
+  register), so a leaf runs on M2 and M3 at 36 to 46 ohm/um where the
+  estimate takes M5's 19: ``clknet_leaf_59_clk`` (20 pins, 224 um routed,
+  about half of it on M2 to M4) has 7.9 ps of wire delay on the estimate and
+  45.5 ps on the route.
+- Nets between the staging SRAMs and the partitions go round the SRAMs,
+  which block M1 to M4: ``clknet_1_1__leaf_u_xbar/g_port[1].hold_clk``,
+  from a buffer at (305.1, 96.1) um beside ``u_return2``'s first SRAM to
+  leaf buffers at (329.5, 109.4) and (347.8, 109.2) um in the 5 um gap
+  between the SRAM's top edge and the partitions, runs south under the
+  SRAM to y 59 um and back up: 6.5 ps of wire delay on the estimate and
+  99.9 ps on the route. ``u_return2/record_clk``'s second level does the
+  same (2.7 and 40.2 ps).
+
+On the tree stage's output (after its repairs) the register ``u_xbar/g_port[1].hold_tag[38]`` is
+clocked at 312.7 ps on the estimate and 413.9 ps on the route, and hold
+with the test ports free reads -31.8 ps on the estimate and -71.1 ps
+(TNS -19,970.8 ps) on the route.
+
+Scratch trials of hold repair
+=============================
+
+Each trial starts from the output of run P23's tree stage, routed
+globally, with the test ports free, and
+repairs hold with a margin of 20 ps and ``-setup_margin 0``:
+
+==================================================  ========  =========  ============
+Parasitics the repair reads                          Start     Buffers    Legalisation
+==================================================  ========  =========  ============
+Placement estimates for data, route for clock nets  -194.0    not run    not run
+Route for every net (SPEF), BUFx2 only               -71.6     11,101     failed
+Route for every net (SPEF), delay cells free         -71.6     7,014      passed
+==================================================  ========  =========  ============
+
+With routed clock nets over estimated data the start is far worse than on
+the route, since the data are faster on the estimates. With the route's
+parasitics of every net read as SPEF, a repaired net is estimated from
+placement and every other net keeps its routed parasitics, and the repair
+took 5 to 6 minutes. Nets that bear an instance's name (79, all clock delay
+buffers' nets) are left to the estimate, since SPEF reads their nodes as
+that instance's pins. With the platform's delay cells free (6,242 of the
+7,014 were ``HB4xp67``) legalisation passed. A fresh global route of that
+last database, with no setup repair after the tree, read hold -50.5 ps
+(``u_return0/record_tag[37]``; TNS -6,354.7 ps) and setup -193.1 ps with the
+test ports held; the route differs from the one that the repair read, and
+the setup figure was not traced.
+
+The global-route stage now repairs hold so: the route's parasitics read
+back as SPEF (``flow/spef_nets.py`` keeps the listed nets), the delay cells
+``HB1xp67`` to ``HB4xp67`` (LVT) free to the hold repair alone, a margin of
+20 ps (``ROUTE_HOLD_MARGIN``), and the changed nets routed once inside the
+incremental route. Run P24 is that stage on run P23's tree stage output.
+
+Run P24
+=======
+
+Run P24 had not ended when this was written.

@@ -11,10 +11,10 @@ Returning data is staged at the top (`rdc_top`) and multicast through a 4x4
 crossbar to every waiter of the burst. Revision B adds a waiter cap as a
 functional ECO on revision A's routed partition.
 
-![rdc_top after placement](runs/img/rdc_top_p19b_placed.png)
+![rdc_top after placement](runs/img/rdc_top_p23_placed.png)
 
-The picture shows `rdc_top` after placement in run P19b, the RTL on main (made
-by `flow/picture.py`; run P20's placement gives the same file byte for byte): the four partitions in one row with their channels free
+The picture shows `rdc_top` after placement in run P23, the RTL on main (made
+by `flow/picture.py`): the four partitions in one row with their channels free
 of cells, the staging SRAM pairs in the south strip with their pin-escape
 channels free, the return engines below them, the crossbar where their beats
 meet, and each client port's output registers along the north edge above its
@@ -51,37 +51,38 @@ since the causes below need fixing first.
 
 Run P15's layout predates the mend of the APB crossing (run B3): in it the
 running-state synchronizers are cleared by the reset pins, and the request
-and acknowledge synchronizers are scan flops on chains. Run P20 lays out the
-RTL on main (commit 3df36da) from an empty build folder with the flow that
-keeps synchronizer flops plain and off the chains (12 found, none a scan
-flop or on a chain). Its tree stage reads setup -20.1 ps and hold +9.5 ps,
-and its global route has no overflow and reads setup -76.3 ps after the
-route's repair and hold -117.4 ps on the route's parasitics. Its detailed
-route had not ended when this was written, so the top has no routed layout
-of the RTL on main yet, and no sign-off run since P15. Runs P19 (a netlist
-from before the mend's last two edits) and P19b (lost with the machine in
-its global route) went no further than the global route.
+and acknowledge synchronizers are scan flops on chains. The top has no
+routed layout of the mended RTL yet, and no sign-off run since P15. Run P20
+laid out the mended RTL (commit 3df36da) to its global route (setup -76.3 ps
+after the route's repair, hold -117.4 ps on the route's parasitics); its
+detailed route was lost with the machine. Run P23 lays out the RTL on main
+(commit 34f3552, with the return engines' grant register) from an empty
+build folder: 12 synchronizer flops, none a scan flop or on a chain; the
+tree stage reads setup +9.8 ps and hold +7.7 ps, and the global route setup
+-137.2 ps before and +10.1 ps after the route's repair. Its hold repair on
+placement estimates then inserted 15,757 buffers and legalisation failed
+(DPL-0036), so the flow of that commit stops at the top's global route. The
+global-route stage now repairs hold on the route's own parasitics with the
+platform's delay cells free (run P24, on run P23's tree stage output; see
+its record for the figures reached).
 
-The top's timing misses have three known causes:
+The top's timing has these known causes of misses:
 
-- the return engines' round-robin pick drove the partitions'
-  `ret_read_entry` from the engines' stage comparison and the crossbar's
-  tokens with no register between (-117.7 ps after the global route's
-  repair, run P17). Run P18 registers the busy flags and the tokens beside
-  each engine and forms the pick one-hot, which keeps every cycle's
-  behaviour (see the specification's RTL freeze table). The global route
-  then reads -89.9 and -86.7 ps after its repair (runs P18 and P18b), and
-  the next worst path is the request and grant loop between the partitions'
-  list registers, the crossbar and the engines' entry flags. The token
-  registers (the RTL on main) met the token path at the tree stage. With
-  them, run P19 reads -109.6 ps after the route's repair and run P20 -76.3
-  ps, against -86.7 ps for run P18b without them; the runs differ in
-  placement, so none isolates the registers' effect, and the worst
-  endpoints of all three are the request and grant loop's entry flags;
-- the clock tree's branches between the staging SRAMs and under the
-  partitions arrive up to 172 ps later on routed wires than on the tree
-  stage's estimate (149.9 ps on run P20's tree), which no repair before the
-  detailed route sees (hold and port skew, runs P15 and P20);
+- the request and grant loop (a partition's list register, an engine's
+  request, the crossbar's arbitration and another engine's entry flags;
+  -76.3 ps after the route's repair in run P20, 215 endpoints) ends at the
+  engines' grant register since commit 34f3552, and run P23 meets setup
+  after the route's repair (+10.1 ps);
+- the clock tree is built and evened on placement estimates with its wires
+  on M5, while the router gives the leaf nets the signal layers (M2 and M3
+  at two to three times M5's resistance) and takes the nets between the
+  staging SRAMs and under the partitions round the SRAMs (run P23's record:
+  a crossbar register clocked 101 ps later on the route than on the
+  estimate, hold -71.1 ps on the route against -31.8 ps on the estimate).
+  No stage before the global route sees this, so the global route's hold
+  repair reads the route's parasitics (run P24), and the registers' skew on
+  routed wires (port registers 101.8 ps against 62.5 ps at run P15's
+  sign-off) has no repair yet;
 - the crossbar's long output nets (slew, run P15).
 
 The top's ECO stage repairs slew, setup and hold on the routed database with
@@ -119,8 +120,8 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14, P15, P17 |
-| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers); -3.8 ps after P19's tree and -109.6 ps at its global route after setup repair (flow; the APB crossing's mend, netlist before its last two edits); -20.1 ps after P20's tree and -76.3 ps at its global route after setup repair (flow; the RTL on main) | P9, P10, P11, P13, P14, P15, P16, P17, P18, P19, P20 |
-| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics); +9.5 ps after P20's tree (13,491 buffers; flow) and -117.4 ps at its global route (flow, test ports free; the crossbar's held beats between the staging SRAMs clocked 228 ps after their launch) | P9, P10, P13, P14, P15, P19, P20 |
+| Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers); -3.8 ps after P19's tree and -109.6 ps at its global route after setup repair (flow; the APB crossing's mend, netlist before its last two edits); -20.1 ps after P20's tree and -76.3 ps at its global route after setup repair (flow; the mended APB crossing); +9.8 ps after P23's tree and +10.1 ps at its global route after setup repair (flow; the grant register, the RTL on main) | P9, P10, P11, P13, P14, P15, P16, P17, P18, P19, P20, P23 |
+| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics); +9.5 ps after P20's tree (13,491 buffers; flow) and -117.4 ps at its global route (flow, test ports free; the crossbar's held beats between the staging SRAMs clocked 228 ps after their launch); +7.7 ps after P23's tree (9,275 buffers; flow), whose global route's hold repair on estimates inserted 15,757 buffers and failed legalisation | P9, P10, P13, P14, P15, P19, P20, P23 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70; P20: 0) | P10, P20 |
