@@ -115,4 +115,44 @@ incremental route. Run P24 is that stage on run P23's tree stage output.
 Run P24
 =======
 
-Run P24 had not ended when this was written.
+Run P24 is the global-route stage of commit b858179 on run P23's tree stage
+output, on eight threads. Its first attempt ran a stage script whose
+comments differed from the committed one; that file was copied over while
+the stage ran, and OpenROAD, which reads a sourced script as it goes, then
+stopped on the script's last line after the stage had written its reports,
+and make deleted the stage's database. The figures below are that
+attempt's reports; the stage was started again with the committed file
+(run P24b).
+
+=========================================  =========  =========  =========
+Figure                                     P20        P23        P24
+=========================================  =========  =========  =========
+First route's overflow                     0          0          0
+Slew misses found by repair_design on      n/a        671        671
+  the route (1,001 buffers each)
+Setup after the route's repair (ps)        -76.3      +10.1      +10.1
+Hold on the route before its repair (ps)   n/a        n/a        -69.0
+Hold endpoints under the margin            11,878     13,278     6,847
+Hold cells inserted                        1,368      15,757     577
+Hold at the repair's end, its parasitics   -38.0      -21.6      +20.0
+Hold on the route at the stage's close     -117.4     failed     -28.5
+Design area after the stage (um2)          83,620     n/a        82,894
+=========================================  =========  =========  =========
+
+P20's and P23's hold repairs read placement estimates with a margin of
+40 ps; P24's reads the route's parasitics (70,999 of 71,265 nets from the
+route, 79 nets named as an instance left to the estimate) with a margin of
+20 ps, in 577 cells. After legalisation and the incremental route, hold on
+the route's parasitics reads -28.5 ps (TNS -1,401.2 ps, test ports free),
+worst at ``u_xbar/g_port[0].hold_data[250]``, whose clock arrives at
+518.7 ps. So the repaired nets' new routes and the cells' legal places took
+about 48 ps from the repair's own figure, and the margin of 20 ps did not
+cover it.
+
+The stage's closing report lists 416 pins over the slew limit of 320 ps
+(worst 1,400.1 ps at ``place16943/A``; many in the crossbar's gates) and two
+over the capacitance limit, although the repair on the route had found 671
+and repaired them before the setup and hold repairs. These came back in the
+incremental route and were not traced in this run. The closing setup
+figure with the test ports free is the scan enable (-2,681.1 ps); the
+functional setup after the stage was not reported with the test ports held.

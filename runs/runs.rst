@@ -75,6 +75,7 @@ P20    rdc_top, RTL on main         global rt   -76.3     -7,368.0   -117.4  0  
 B5     rdc_top, grant register      RTL         n/a       n/a        n/a     n/a       n/a    n/a
 P23    rdc_top, grant register      CTS         +9.8      0.0        +7.7    n/a       n/a    81,817
 P23    rdc_top, grant register      global rt   +10.1     n/a        failed  0         n/a    stopped
+P24    rdc_top, hold on route       global rt   see rec.  n/a        -28.5   0         n/a    82,894
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
