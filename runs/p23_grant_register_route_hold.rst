@@ -93,14 +93,16 @@ Route for every net (SPEF), BUFx2 only               -71.6     11,101     failed
 Route for every net (SPEF), delay cells free         -71.6     7,014      passed
 ==================================================  ========  =========  ============
 
+The buffer counts are the repair's reports. With the delay cells free the
+database then held 6,242 ``HB4xp67`` cells named as hold cells.
+
 With routed clock nets over estimated data the start is far worse than on
 the route, since the data are faster on the estimates. With the route's
 parasitics of every net read as SPEF, a repaired net is estimated from
 placement and every other net keeps its routed parasitics, and the repair
 took 5 to 6 minutes. Nets that bear an instance's name (79, all clock delay
 buffers' nets) are left to the estimate, since SPEF reads their nodes as
-that instance's pins. With the platform's delay cells free (6,242 of the
-7,014 were ``HB4xp67``) legalisation passed. A fresh global route of that
+that instance's pins. With the platform's delay cells free legalisation passed. A fresh global route of that
 last database, with no setup repair after the tree, read hold -50.5 ps
 (``u_return0/record_tag[37]``; TNS -6,354.7 ps) and setup -193.1 ps with the
 test ports held; the route differs from the one that the repair read, and
@@ -133,7 +135,7 @@ Slew misses found by repair_design on      n/a        671        671
 Setup after the route's repair (ps)        -76.3      +10.1      +10.1
 Hold on the route before its repair (ps)   n/a        n/a        -69.0
 Hold endpoints under the margin            11,878     13,278     6,847
-Hold cells inserted                        1,368      15,757     577
+Hold cells inserted (repair's report)      1,368      15,757     577
 Hold at the repair's end, its parasitics   -38.0      -21.6      +20.0
 Hold on the route at the stage's close     -117.4     failed     -28.5
 Design area after the stage (um2)          83,620     n/a        82,894
@@ -142,7 +144,10 @@ Design area after the stage (um2)          83,620     n/a        82,894
 P20's and P23's hold repairs read placement estimates with a margin of
 40 ps; P24's reads the route's parasitics (70,999 of 71,265 nets from the
 route, 79 nets named as an instance left to the estimate) with a margin of
-20 ps, in 577 cells. After legalisation and the incremental route, hold on
+20 ps. It reports 577 hold buffers, +0.8% of area, while run P24b's
+database holds 5,725 ``HB4xp67`` cells named as hold cells (none before the
+stage), about 0.8% of the area; the report's count is not the number of
+cells. After legalisation and the incremental route, hold on
 the route's parasitics reads -28.5 ps (TNS -1,401.2 ps, test ports free),
 worst at ``u_xbar/g_port[0].hold_data[250]``, whose clock arrives at
 518.7 ps. So the repaired nets' new routes and the cells' legal places took
@@ -156,3 +161,12 @@ and repaired them before the setup and hold repairs. These came back in the
 incremental route and were not traced in this run. The closing setup
 figure with the test ports free is the scan enable (-2,681.1 ps); the
 functional setup after the stage was not reported with the test ports held.
+
+Run P24b, the same stage started again with the committed file, repeats
+every figure above (hold -69.0, +20.0 and -28.5 ps, 416 slew misses, area
+82,894 um2) and kept its database. A scratch session read it with the
+stage's guides (``read_guides``), which give no parasitics
+(``GRT-0008``), so its timing there came from placement estimates and is
+not given here; at the fast corner's estimates the top slew misses of the
+route (``place16943/A`` and others) read 9 to 55 ps, so their slew comes
+from their routed wires.

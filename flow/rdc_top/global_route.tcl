@@ -160,8 +160,9 @@ proc repair_timing {args} {
     # hold repair alone. With BUFx2 only, a trial in run P23's record
     # needed 11,101 buffers for +20 ps, and legalisation then failed beside
     # the staging SRAMs (DPL-0036), as did run P23's repair on estimates
-    # with 15,757; with the delay cells it needed 7,014 (6,242 of them
-    # HB4xp67) and legalised. Each is one library cell for each corner.
+    # with 15,757; with the delay cells the repair reported 7,014 and the
+    # database then held 6,242 new HB4xp67 cells, and it legalised. Each is
+    # one library cell for each corner.
     set delay_names {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
     set delay_cells [get_lib_cells $delay_names]
     set found {}

@@ -64,7 +64,7 @@ placement estimates then inserted 15,757 buffers and legalisation failed
 (DPL-0036), so the flow of that commit stops at the top's global route. The
 global-route stage now repairs hold on the route's own parasitics with the
 platform's delay cells free. On run P23's tree stage output (run P24) it
-inserted 577 cells, and hold on the route reads -28.5 ps at the stage's
+added 5,725 delay cells (0.8% of the area), and hold on the route reads -28.5 ps at the stage's
 close (run P20: -117.4 ps), but 416 pins are over the slew limit there,
 which the incremental route after the repairs brought back and which are
 not yet traced. No detailed route of it has run.
@@ -125,7 +125,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 |---|---|---|---|
 | Core clock, slow corner (SS, 0.63 V, 100 C), rdc_chan | 1.25 ns, WNS >= 0 | WNS +19.53 ps at sign-off (SIGNOFF PASS) | P8, P14, P15, P17 |
 | Core clock, slow corner, rdc_top | 1.25 ns, WNS >= 0 | WNS -250.4 ps at sign-off on P15 (first routed top with repair after its tree; its netlist wrong at 5 points, see Status; flow extraction +82.2 ps); -388.6 ps at sign-off and flat on P9 (no timing repair after the tree); -94.2 ps after P10's tree; +2.5 ps after P13's two-tap tree (flow, placement parasitics); -158.6 ps at P11's global route (flow); -54.4 ps at P13's global route after setup repair (flow); -28.9 ps at P14's global route after setup repair (flow; stage stopped in its hold repair and started again); -118.0 and -117.7 ps at P16's and P17's global route after setup repair (flow; the chain tail fix); -89.9 and -86.7 ps at P18's and P18b's global route after setup repair (flow; the return engines' registers); -3.8 ps after P19's tree and -109.6 ps at its global route after setup repair (flow; the APB crossing's mend, netlist before its last two edits); -20.1 ps after P20's tree and -76.3 ps at its global route after setup repair (flow; the mended APB crossing); +9.8 ps after P23's tree and +10.1 ps at its global route after setup repair (flow; the grant register, the RTL on main) | P9, P10, P11, P13, P14, P15, P16, P17, P18, P19, P20, P23 |
-| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics); +9.5 ps after P20's tree (13,491 buffers; flow) and -117.4 ps at its global route (flow, test ports free; the crossbar's held beats between the staging SRAMs clocked 228 ps after their launch); +7.7 ps after P23's tree (9,275 buffers; flow), whose global route's hold repair on estimates inserted 15,757 buffers and failed legalisation; -28.5 ps at P24's global route, repaired on the route's parasitics with 577 delay cells (flow, test ports free) | P9, P10, P13, P14, P15, P19, P20, P23, P24 |
+| Hold, rdc_top | >= 0 | -167.0 ps at sign-off on P15 (FF; SS -123.4 ps; the tree's branches come apart on routed clock wires); -295.5 ps at sign-off on P9 (SS, TT, FF), shift mode -120.2 ps flat; -68.6 ps after P10's tree (18,119 buffers; flow); +4.8 ps after P13's tree (9,519 buffers; flow); -124.6 ps at P14's global route (flow, test ports free); -278.1 ps at P19's global route (flow, test ports free; an engine's clock branch at 1,020 ps on the route's parasitics); +9.5 ps after P20's tree (13,491 buffers; flow) and -117.4 ps at its global route (flow, test ports free; the crossbar's held beats between the staging SRAMs clocked 228 ps after their launch); +7.7 ps after P23's tree (9,275 buffers; flow), whose global route's hold repair on estimates inserted 15,757 buffers and failed legalisation; -28.5 ps at P24's global route, repaired on the route's parasitics with 5,725 delay cells (flow, test ports free) | P9, P10, P13, P14, P15, P19, P20, P23, P24 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
 | Global-route overflow, rdc_top | 0 | 0 (P8's tree routed in P9: 70; P20: 0) | P10, P20 |
