@@ -58,11 +58,14 @@ formal-pick:
 # ------------------------------------------------------------
 # Both levels to GDS, the floorplan checks of the routed levels, the
 # delivered partition views against those just written, the command on each
-# level, then the own checks. A failed check or sign-off run still leaves
-# its report, so everything runs and the target fails at the end (the
-# partition's routed utilization fails its floorplan check: README).
-signoff: chan-gds chan-views top-gds
+# level, then the own checks. A failed stage, check or sign-off run still
+# leaves its report, so everything that can run does, and the target fails
+# at the end (the partition's routed utilization fails its floorplan check:
+# README). A level whose layout stops is signed off all the same, so its
+# sign-off reports what is missing.
+signoff:
 	status=0; \
+	$(MAKE) -k chan-gds chan-views top-gds || status=1; \
 	$(MAKE) -k chan-final_check top-final_check || status=1; \
 	$(MAKE) chan-views-check || status=1; \
 	for level in $(LEVELS); do \

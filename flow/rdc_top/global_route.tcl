@@ -72,10 +72,11 @@ proc global_route {args} {
     lset args [expr {$index + 1}] $::env(ROUTE_ITERATIONS)
   }
   # Overflow left after the passes is reported, and the detailed router
-  # is left to clear it, rather than the stage stopping here.
-  if {[lsearch -exact $args -start_incremental] < 0} {
-    lappend args -allow_congestion
-  }
+  # is left to clear it, rather than the stage stopping here. Every call
+  # carries the flag, an incremental start too: the router takes the flag
+  # of its last call, and without it a congested route counts as no route
+  # (EST-0005 at the next parasitics estimate).
+  lappend args -allow_congestion
   flow_global_route {*}$args
 }
 
@@ -140,14 +141,14 @@ proc read_route_parasitics {prefix} {
 # router routed the changed nets again for each buffer that it inserted
 # (one slew round of run P27 was stopped after 40 minutes in that).
 proc route_slew_round {round} {
-  flow_global_route -start_incremental
+  global_route -start_incremental
   read_route_parasitics [file rootname $::env(OUT)]_parasitics
   puts "slew round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses before repair"
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   # The new buffers crowd the south strip beside the staging SRAMs, where
   # the placer's default window left cells without a site.
   detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-  flow_global_route -end_incremental -allow_congestion
+  global_route -end_incremental
   estimate_parasitics -global_routing
   puts "slew round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
   report_worst_slack -max -digits 1
@@ -208,7 +209,7 @@ proc repair_timing {args} {
     set_wire_rc -clock -layer M5
     for {set round 1} {$round <= $::env(ROUTE_HOLD_ROUNDS)} {incr round} {
       puts "hold round $round of $::env(ROUTE_HOLD_ROUNDS)"
-      flow_global_route -start_incremental
+      global_route -start_incremental
       read_route_parasitics [file rootname $::env(OUT)]_parasitics
       report_worst_slack -min -digits 1
       unset_dont_use $delay_cells
@@ -216,7 +217,7 @@ proc repair_timing {args} {
       set_dont_use $delay_cells
       report_worst_slack -min -digits 1
       detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-      flow_global_route -end_incremental -allow_congestion
+      global_route -end_incremental
       estimate_parasitics -global_routing
       report_worst_slack -min -digits 1
       # The port buffers are kept through the slew repair, as at the first.
