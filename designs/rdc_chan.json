@@ -50,6 +50,7 @@
       "+test=priority",
       "+test=reset",
       "+test=cfg",
+      "+test=held_merge",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -1611,6 +1611,77 @@ module rdc_chan_tb;
     end
   endtask
 
+  // With combining off, a lookup held behind a new entry that does not cover
+  // it waits on a full set. A later lookup of the address from a port ahead of
+  // it in the order is covered by the entry and must join it rather than wait
+  // for a way. A lookup held on another full set keeps its port first.
+  task automatic test_held_merge();
+    for (int variant = 0; variant < 8; variant++) begin
+      bit [35:0] fills [$];
+      bit [35:0] start;
+      bit [35:0] addr;
+      bit [35:0] blocker;
+      int        first;
+      int        maker;
+      int        joiner;
+      int        waiter;
+      int        full_set;
+      int        open_set;
+      int        target;
+      first    = variant % PORTS;
+      maker    = (first + 1) % PORTS;
+      joiner   = (variant < PORTS) ? (first + 2) % PORTS : maker;
+      waiter   = (first + 3) % PORTS;
+      full_set = (2 + variant) % (ENTRIES / 4);
+      open_set = (5 + variant) % (ENTRIES / 4);
+      auto_return = 1'b0;
+      cfg_write_word(WORD_CTRL, 32'h1);
+      start = 36'h1_c000_0000 + 36'(variant << 16);
+      fills.delete();
+
+      // four ways of one set, three of another
+      for (int index = 0; index < 7; index++) begin
+        start = find_addr((index < 4) ? full_set : open_set, index % GROUPS, start + 36'd1);
+        fills.push_back(start);
+        send(index % PORTS, start, 2'b11);
+      end
+      wait_lookups_done();
+      cfg_write_word(WORD_PEAK, '0);
+
+      // a lookup held on the full set keeps its port first
+      blocker = find_addr(full_set, 0, start + 36'd1);
+      addr = find_addr(open_set, 1, blocker + 36'd1);
+      send(first, blocker, 2'b01);
+      next_cycle(4);
+      if (m_priority != first || !m_slot[first].valid) begin
+        fail($sformatf("variant %0d: priority port %0d, expected %0d held", variant, m_priority, first));
+      end
+
+      // the maker takes the last way, the waiter is not covered and is held
+      send(maker, addr, 2'b01);
+      send(waiter, addr, 2'b10);
+      next_cycle(2 + variant % 3);
+      send(joiner, addr, 2'b01);
+      next_cycle(8);
+      target = entry_of(addr);
+      if (target < 0 || m_table[target].total != 5'd2 || !m_slot[waiter].valid) begin
+        fail($sformatf("variant %0d: covered lookup did not join the entry", variant));
+      end
+      cfg_expect(WORD_PEAK, 32'd2);
+
+      // a free way in the open set lets the waiter allocate
+      return_entry(int'(set_of(fills[4])) * 4);
+      next_cycle(8);
+      return_entry(target);
+      return_entry(int'(set_of(fills[0])) * 4);
+      release_returns();
+      drain();
+      expect_pops(addr, 2'b01, 1, "held merge");
+      expect_pops(addr, 2'b10, 1, "held merge");
+    end
+    cfg_write_word(WORD_CTRL, CTRL_RESET);
+  endtask
+
   // a held lookup that hits its open entry once merging is on again
   task automatic test_hold();
     for (int port = 0; port < PORTS; port++) begin
@@ -1691,6 +1762,7 @@ module rdc_chan_tb;
         test_alloc();
       end
       "merge":            test_merge();
+      "held_merge":       test_held_merge();
       "priority": begin
         test_priority();
         test_hold();

@@ -1611,6 +1611,66 @@ module rdc_top_tb;
     end
   endtask
 
+  // With combining off, a request held behind a new entry that does not cover
+  // it sits on a full set. A later request of the address from a port ahead
+  // of it in the order is covered by the entry and must join it, so the
+  // address takes two bursts and the entry two waiters. A held request on
+  // another full set keeps its port first throughout.
+  task automatic test_held_merge();
+    for (int round = 0; round < CHANS; round++) begin
+      bit [35:0] fills [$];
+      bit [35:0] start;
+      bit [35:0] addr;
+      bit [35:0] blocker;
+      int        chan;
+      int        first;
+      int        maker;
+      int        joiner;
+      int        waiter;
+      int        full_set;
+      int        open_set;
+      chan     = round;
+      first    = (round + 2) % PORTS;
+      maker    = (first + 1) % PORTS;
+      joiner   = round[0] ? maker : (first + 2) % PORTS;
+      waiter   = (first + 3) % PORTS;
+      full_set = (2 + round) % (TABLE_ENTRIES / 4);
+      open_set = (5 + round) % (TABLE_ENTRIES / 4);
+      beat_mode = BEATS_HOLD;
+      start = 36'h7_e000_0000 + 36'(round << 20);
+      fills.delete();
+
+      // four ways of one set, three of another
+      for (int index = 0; index < 7; index++) begin
+        start = find_addr(chan, (index < 4) ? full_set : open_set, index % 4, start + 36'd4);
+        fills.push_back(start);
+        send(index % PORTS, start, 2'b11);
+      end
+      wait_sent();
+      next_cycle(10);
+      apb_write(window(chan, W_CTRL), 32'h1);
+      apb_write(window(chan, W_PEAK), 32'h0);
+
+      blocker = find_addr(chan, full_set, 0, start + 36'd4);
+      addr = find_addr(chan, open_set, 1, blocker + 36'd4);
+      send(first, blocker, 2'b01);
+      next_cycle(6);
+      send(maker, addr, 2'b01);
+      send(waiter, addr, 2'b10);
+      next_cycle(2 + round % 3);
+      send(joiner, addr, 2'b01);
+      next_cycle(20);
+      apb_expect(window(chan, W_PEAK), 32'd2);
+      drain();
+      apb_write(window(chan, W_CTRL), CTRL_RESET);
+      expect_pops(addr, 2, "request covered by a held request's entry");
+      expect_pops(blocker, 1, "request held on a full set");
+      foreach (fills[index]) begin
+        expect_pops(fills[index], 1, "set fill");
+      end
+    end
+  endtask
+
   // core reset alone in each cycle of an APB write and of an APB read
   task automatic test_apb_core_reset();
     int        length;
@@ -2030,6 +2090,7 @@ module rdc_top_tb;
         test_apb();
         test_hold();
         test_held_peak();
+        test_held_merge();
         test_subsets();
       end
       "apb_core_reset": begin
