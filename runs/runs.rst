@@ -90,6 +90,7 @@ P29    rdc_top, new grid            CTS         +9.8      0.0        +7.7    n/a
 P29    rdc_top, new grid            global rt   +10.1     n/a        +6.3    0         n/a    stopped
 P29    rdc_top, wider window        global rt   -2,703.9  n/a        -142.6  see rec.  n/a    stopped
 B6     both, held merge tests       RTL         n/a       n/a        n/a     n/a       n/a    n/a
+P30    rdc_top, congestion flag     global rt   -2,704.1  see rec.   -210.7  see rec.  n/a    83,536
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -116,4 +117,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p23_grant_register_route_hold.rst`` (P23: the top laid out with the grant register, its global route's hold repair failing legalisation, the clock on the route, and P24: hold repair on the route's parasitics),
 ``p25_top_routed_grant_register.rst`` (P25: the top of run P23 routed, its ECO stage, a repair trial and its sign-off; P26: the partition rebuilt and signed off; P25b: the ECO stage writing before its extraction, and its sign-off, cut off by the machine's shutdown),
 ``p29_top_grid_and_route_slew.rst`` (P27: slew repair after the global route's hold round, cut off; P28: the partition from an empty folder; the static drop on the partitions' centre lines; P29: the top with the new grid and slew rounds),
-``b6_held_merge_bench.rst`` (B6: a lookup held behind a new entry of its address, on both benches).
+``b6_held_merge_bench.rst`` (B6: a lookup held behind a new entry of its address, on both benches),
+``p30_route_congestion_flag.rst`` (P30: the top's global route through both hold and slew rounds after the router's congestion flag was mended; setup and hold with the test ports free).

@@ -50,13 +50,16 @@ whose run was cut off during its routing check. Open are setup, hold, the port r
 skew and clock slew, the slew limit, the static drop, the routing check and
 the record, each in `signoff/pending` with its figure and cause.
 
-The flow has changed since that layout in two ways, and run P29 lays the
-top out again with both (record `runs/p29_top_grid_and_route_slew.rst`).
-Run P29 has not finished: its global route stopped in legalisation after
-the first slew round, and started again with a wider window it legalised,
-but the incremental route after the round's 1,508 buffers ended congested
-with 1,218 slew misses and the stage stopped, so the slew round is not yet
-usable.
+The flow has changed since that layout in two ways, and runs P29 and P30
+lay the top out again with both (records
+`runs/p29_top_grid_and_route_slew.rst` and
+`runs/p30_route_congestion_flag.rst`). The top's flow of the current
+commit goes through its global route (run P30, 3 h 21 min), but that route
+ends congested (252 congested cells) with 1,593 slew and 89 capacitance
+misses, setup -2,704.1 ps and hold -210.7 ps with the test ports free: each
+slew round's incremental route after its buffers ends congested, and the
+next round starts from there. No detailed route of it has run, so
+P25b stays the last finished layout.
 The changes are these:
 
 - The top's grid has M8 and M9 straps at 5.4 um and M7 pairs over each
@@ -177,7 +180,7 @@ at `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make chan-place`, `make top-place` | the flow of one level through placement |
 | `make chan-gds`, `make top-gds` | the flow of one level through routing, fill and GDS |
-| `make signoff` | every level through the flow to GDS, the floorplan checks of the routed levels, `make chan-views-check`, the whole sign-off run of each level, then `make own-checks` |
+| `make signoff` | every level through the flow to GDS, the floorplan checks of the routed levels, `make chan-views-check`, the whole sign-off run of each level (also of a level whose layout stopped, whose sign-off then reports what is missing), then `make own-checks` |
 | `make chan-views-check` | the partition views written from its last stage against the delivered ones in `views/` |
 | `make -j 2 chan-gds top-gds CHAN_VIEW_SOURCE=delivered` | both levels side by side on a clean machine, the top against the delivered partition views |
 | `make timing-clock-route` | the top's register clock arrivals on the tree stage's estimate against a global route of the tree database (a measurement) |
