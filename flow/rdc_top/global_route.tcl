@@ -58,7 +58,7 @@ proc global_route {args} {
       set_dont_touch $port_buffers
     }
     estimate_parasitics -placement
-    repair_design
+    flow_repair_design
     detailed_placement
     puts "scan enable net after repair: [llength [get_pins -quiet -of_objects [get_nets scan_en]]] pins"
     # Layer adjustments of this level (ROUTE_ADJUSTMENTS: layer value ...)
@@ -88,6 +88,13 @@ proc global_route {args} {
   # settings too, and the resizer has it route each repaired net again as
   # it works, which they make many times slower, so they are cleared
   # after the call.
+  # The first repair below opens the incremental route that the shared
+  # script opens next; that second start is skipped.
+  if {[lsearch -exact $args -start_incremental] >= 0 && $::route_incremental_open} {
+    set ::route_incremental_open 0
+    puts "global_route $args: the incremental route is already open"
+    return
+  }
   lappend args -allow_congestion
   if {[lsearch -exact $args -end_incremental] >= 0} {
     lappend args -resistance_aware -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)
@@ -155,7 +162,7 @@ proc route_slew_round {round} {
   global_route -start_incremental
   read_route_parasitics [file rootname $::env(OUT)]_parasitics
   puts "slew round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses before repair"
-  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  flow_repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   # The new buffers crowd the south strip beside the staging SRAMs, where
   # the placer's default window left cells without a site.
   detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
@@ -164,6 +171,28 @@ proc route_slew_round {round} {
   puts "slew round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+}
+
+# ------------------------------------------------------------
+# Slew and capacitance after the first route
+# ------------------------------------------------------------
+# The shared script repairs slew, capacitance and fanout once after the
+# first route, on the route's own parasitics, and then routes the changed
+# nets inside an incremental route. On the route's own parasitics the
+# resizer has the router bring each changed net's route up to date before
+# it reads the net, and each such call runs the router's overflow count over
+# the whole grid, so the repair made no headway on the top. Here that repair
+# opens the incremental route first and reads the first route as SPEF over
+# placement estimates, as the rounds below do; the shared script's own
+# start of the incremental route is then skipped (in global_route above).
+set ::route_incremental_open 0
+rename repair_design flow_repair_design
+proc repair_design {args} {
+  global_route -start_incremental
+  set ::route_incremental_open 1
+  read_route_parasitics [file rootname $::env(OUT)]_parasitics
+  puts "first repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on the route"
+  flow_repair_design {*}$args
 }
 
 rename repair_timing flow_repair_timing
