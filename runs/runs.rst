@@ -91,6 +91,8 @@ P29    rdc_top, new grid            global rt   +10.1     n/a        +6.3    0  
 P29    rdc_top, wider window        global rt   -2,703.9  n/a        -142.6  see rec.  n/a    stopped
 B6     both, held merge tests       RTL         n/a       n/a        n/a     n/a       n/a    n/a
 P30    rdc_top, congestion flag     global rt   -2,704.1  see rec.   -210.7  see rec.  n/a    83,536
+P31    rdc_top, first repair mend   global rt   -2,286.9  see rec.   -155.6  see rec.  n/a    82,900
+P31    rdc_top, first repair mend   detail rt   n/a       n/a        n/a     n/a       open   n/a
 =====  ===========================  ==========  ========  =========  ======  ========  =====  ==============
 
 Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
@@ -118,4 +120,5 @@ Records: ``s1_table_size.rst`` (S1 and P1), ``p2_both_levels_placed.rst`` (P2),
 ``p25_top_routed_grant_register.rst`` (P25: the top of run P23 routed, its ECO stage, a repair trial and its sign-off; P26: the partition rebuilt and signed off; P25b: the ECO stage writing before its extraction, and its sign-off, cut off by the machine's shutdown),
 ``p29_top_grid_and_route_slew.rst`` (P27: slew repair after the global route's hold round, cut off; P28: the partition from an empty folder; the static drop on the partitions' centre lines; P29: the top with the new grid and slew rounds),
 ``b6_held_merge_bench.rst`` (B6: a lookup held behind a new entry of its address, on both benches),
-``p30_route_congestion_flag.rst`` (P30: the top's global route through both hold and slew rounds after the router's congestion flag was mended; setup and hold with the test ports free).
+``p30_route_congestion_flag.rst`` (P30: the top's global route through both hold and slew rounds after the router's congestion flag was mended; setup and hold with the test ports free),
+``p31_top_route_repairs.rst`` (P31: both levels from an empty build folder; the top's first repair on the route read as SPEF, its global route with one hold and one slew round, a detailed route that did not finish in the session; scratch runs on where the hold round's delay cells come from; why run P25's ECO trial did not converge).

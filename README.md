@@ -24,68 +24,62 @@ partition.
 ## Status
 
 The design is **not signed off**. Every open item stands in
-`signoff/pending` with its figure and cause, and each run has a record in
-`runs/`.
+`signoff/pending` with its figure and cause, and each run that decided
+something has a record in `runs/` (index: `runs/runs.rst`).
 
-The partition `rdc_chan` (revision A) is **signed off**. Its whole sign-off
-run says SIGNOFF PASS (28 checks): setup +19.53 ps and hold +6.72 ps at the
-slow corner, every pin within the slew and capacitance limits, routing, DRC
-and LVS clean (run P8, and again on runs P14, P15, P17 and P26, each rebuilt
-from an empty build folder with the committed flow; run P17 on six threads
-gave the same figures to the last digit). Two of the project's own checks
-still fail on it: the routed utilization (61.0% against the floorplan
-check's 60%) and the skew script (77.9 ps across all registers against 62.5
-ps).
+**rdc_chan, revision A: signed off.** Its whole sign-off run says SIGNOFF
+PASS (28 checks): setup +19.53 ps and hold +6.72 ps at the slow corner,
+every pin within the slew and capacitance limits, routing, DRC and LVS
+clean; the committed flow gives these figures from an empty build folder
+(runs P17 and P26). Two of the project's own checks fail on it: the routed
+utilization (61.0% against the floorplan check's 60%) and the skew script
+(77.9 ps across all registers against 62.5 ps).
 
-The top `rdc_top` is not signed off. Its last finished layout is run
-P25b: the RTL of commit 34f3552 laid out by the flow of commit 82a1806 from
-run P23's tree stage, with the ECO stage of commit 8db7671 and the
-partition of run P26 (excerpt of run P25's sign-off in
-`runs/p25_rdc_top_signoff.txt`). Bench, design, size, structure, equiv,
-rtl, gatesim, mutants, coverage, crossings, placement, grid, macros,
-power, corners, parasitics, constrained, exceptions, sdc, levels and goals
-pass their items in run P25 (rtl, gatesim and power failed only on pending
-rows that were stale and are removed), and lvs and drc pass in run P25b,
-whose run was cut off during its routing check. Open are setup, hold, the port registers'
-skew and clock slew, the slew limit, the static drop, the routing check and
-the record, each in `signoff/pending` with its figure and cause.
+**rdc_top: not signed off, and the flow of the current commit gives it no
+finished layout.** Its last finished layout is run P25b: the RTL of commit
+34f3552, laid out by the flow of commit 82a1806 from run P23's tree stage,
+with the ECO stage of commit 8db7671 and run P26's partition. That ECO
+stage (`flow/rdc_top/eco.tcl` at 8db7671) extracted the routed top with
+via resistance and mended supplies and net names, with no repair; it runs
+at that commit only, since the stage of the current commit also repairs.
+Run P25's sign-off of that layout (excerpt in
+`runs/p25_rdc_top_signoff.txt`; lvs and drc from run P25b) reads setup
+-302.3 ps at SS, hold -46.2 ps at FF, port-register skew 94.9 ps, clock
+slew 131.0 ps, worst pin slew 1.345 ns (1,694 pins over), a static drop of
+4.88% on VDD and a failing routing check; run P25b's sign-off was cut off
+during its routing check, so `runs/signoff.csv` has no row for the top.
 
-The flow has changed since that layout in two ways, and runs P29 and P30
-lay the top out again with both (records
-`runs/p29_top_grid_and_route_slew.rst` and
-`runs/p30_route_congestion_flag.rst`). The top's flow of the current
-commit goes through its global route (run P30, 3 h 21 min), but that route
-ends congested (252 congested cells) with 1,593 slew and 89 capacitance
-misses, setup -2,704.1 ps and hold -210.7 ps with the test ports free: each
-slew round's incremental route after its buffers ends congested, and the
-next round starts from there. No detailed route of it has run, so
-P25b stays the last finished layout.
-The changes are these:
+The top's flow of the current commit, from the tree stage on:
 
-- The top's grid has M8 and M9 straps at 5.4 um and M7 pairs over each
-  partition at 10.8 um, one pair astride the partition's centre line.
-  Static IR analysis draws each of a partition's M6 supply pins at the
-  middle of its shape, so the partition's current lands on that line, and
-  run P25's VDD drop lay there.
-- The global route repairs slew and capacitance on the route's parasitics
-  after each hold round, inside an incremental route of its own. In run
-  P25 the incremental route after the hold repair routed long single-load
-  nets from the gap between the staging SRAMs and the partitions to the
-  north registers again, on M2 and M3 through the channels between the
-  partitions, and they made the slew misses and the worst setup path.
+- The global route stage routes once, repairs slew and capacitance on
+  that route, repairs setup (test ports held), then runs one hold round
+  (test ports free, delay cells allowed) and one slew round (margins 15%
+  and 10%). Each repair reads the route's parasitics as SPEF over
+  placement estimates, inside an incremental route of its own, whose end
+  is resistance-aware.
+- The detailed route, then the ECO stage: extraction with the platform's
+  via resistances (as sign-off reads the wires) in a session of its own,
+  slew, setup and hold repair on it, an incremental route of the changed
+  nets, a detailed route, fill, supplies and net names.
 
-The ECO stage extracts the routed top with the platform's via resistances,
-as sign-off does, and its repairs are off (`ECO_REPAIR = 0`): in a trial
-on run P25 they took setup to +5.6 ps and hold to +10.0 ps, and the
-detailed route of the whole block after them did not converge. The stage
-also renames a net that has a port's name but is not that port's net,
-which the tree stage's chain ordering leaves behind.
+Run P31 laid the top out with it from an empty build folder and got as far
+as the detailed route: the global route stage finished (1 h 43 min) with
+setup -2,286.9 ps and hold -155.6 ps (test ports free), 869 slew and 70
+capacitance misses, and 91 congested cells south of the third partition;
+its hold round (6,142 delay cells) and its slew round each left the route
+congested and with more misses than they found. The detailed route had
+33,778 violations after its first pass and did not finish within the
+session (26,139 at 30% of its first optimization pass), so the ECO stage,
+the GDS and sign-off did not run on it. The grid's mend of the VDD drop (M8 and M9 straps, M7 pairs on
+each partition's centre line) has not been read by sign-off's ir check on a
+layout.
 
 The top's clock tree is built and evened on placement estimates with its
 wires on M5, while the router gives the leaf nets the signal layers and
 takes the nets between the staging SRAMs and under the partitions round
-the SRAMs. The global route's hold repair reads the route's parasitics for
-this, and the port registers' skew on routed wires has no repair yet.
+the SRAMs; on the first route the crossbar's registers are clocked late
+enough to give 1,168 functional hold misses (run P31). The port
+registers' skew on routed wires has no repair yet.
 
 Revision B (the waiter cap) exists as an RTL patch with its own bench and
 proof (run T1). Its ECO as gates on revision A is rehearsed on the synthesized
@@ -121,7 +115,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | Hold, rdc_top | >= 0 | -46.2 ps at sign-off (FF, 342 endpoints; TT -21.0 ps) | P25 |
 | Hold, every corner, rdc_chan | >= 0 | +6.72 ps at sign-off (SS; FF +8.92, TT +13.07) | P8, P14, P15, P17 |
 | Global-route overflow, rdc_chan | 0 | 0 | P5 |
-| Global-route overflow, rdc_top | 0 | 0 | P25 |
+| Global-route overflow, rdc_top | 0 | 0 in run P25's layout; the current flow's global route ends with 91 congested cells (overflow 1 or 2 each) | P25, P31 |
 | Detailed-route violations, rdc_top | 0 | 0 in the flow's detailed route; sign-off's routing check open (P25: the ECO stage dropped the patches; P25b cut off during the check) | P25, P25b |
 | Pin slew, rdc_top | <= 0.32 ns | 1.345 ns worst, 1,694 pins over at SS at sign-off | P25 |
 | Clock skew at port registers, rdc_top | <= 62.5 ps | 94.9 ps at FF, 82.2 ps at SS at sign-off (11 of 4,050 port registers over) | P25 |
@@ -140,7 +134,7 @@ SRAMs rests on their typical-only Liberty, so they are estimates.
 | SLVT share per level | <= 28% | rdc_chan 1.9% routed (P6); rdc_top 0% placed (P3) | P6 |
 | Partition cells | about 24,000 planned | 45,426 after synthesis (TABLE_ENTRIES 32) | P3 |
 | Synthesized logic cells | at most 1.5 x planned (72,000 and 45,000) | 45,426 and about 40,900 | P3 |
-| Static IR drop | 0.8% partition, 1.7% top | rdc_chan 0.70% (VSS; VDD 0.66%) (P8); rdc_top VDD 4.88%, VSS 4.74% at sign-off, on the partitions' centre lines, with the grid before run P29 (P25) | P8, P25 |
+| Static IR drop | 0.8% partition, 1.7% top | rdc_chan 0.70% (VSS; VDD 0.66%) (P8); rdc_top VDD 4.88%, VSS 4.74% at sign-off, on the partitions' centre lines, with run P25's grid; the current grid has not been read by sign-off (P25) | P8, P25 |
 | DRC, LVS, antennas | clean | rdc_top DRC clean on the command's 320 sampled windows and LVS clean (P25b); rdc_chan clean (DRC on the command's 36 drawn windows; LVS by metal trace; the kit has no antenna rules) (P6) | P25b, P6 |
 | Scan shift, final netlist | every chain | rdc_top: 9 chains pass (P9's netlists, zero delay) | P9 |
 | Waiter cap ECO | <= 200 cells added or moved; floorplan, pins and clock tree frozen; equivalent to patched RTL | not met: the gate ECO rehearsed on the synthesized netlists is proved equal to revision B's netlist (6,635 points) but adds 2,448 cells; no routed ECO, so the frozen check and revision B's sign-off have not run | E1, E2 |
