@@ -76,12 +76,11 @@ proc timing_summary {label} {
 set_via_resistance $tech $platform_dir/setRC.tcl
 
 # extract_parasitics drops the wires' patches (the detailed route's
-# min-area and enclosure patches), so the database, DEF and netlist are
-# written before the final extraction. Run P25's ECO stage extracted first
-# and wrote after: sign-off found no wire with a patch, 36,922 M2 min-area
-# misses in its routing check and 44,471 DRC markers. The repairs below
-# need parasitics first, so the routed database is extracted in a session
-# of its own and its SPEF read here, where the patches stay.
+# min-area and enclosure patches), which sign-off's routing check and DRC
+# then miss, and whose loss the detailed router below would read as
+# violations on every kept wire (run P31's record). So the database, DEF and netlist are written before the
+# final extraction, and the repairs, which need parasitics first, read the
+# SPEF of an extraction run in a session of its own.
 proc extract_before_repair {} {
   global base out_dir platform_dir
   set spef ${base}_routed.spef
@@ -156,15 +155,15 @@ proc repair_and_route {} {
   # hold with them free, so that the shift links into the partitions get
   # their buffers too (as in the global route stage). The port buffers are
   # free while hold is repaired: it stops with RSZ-3009 on a port whose only
-  # load is a dont_touch buffer (run P11).
+  # load is a dont_touch buffer.
   set port_buffers [get_cells -quiet port_buffer*]
   set test_pins [concat [get_ports {scan_en test_mode}] [get_pins -quiet {u_chan*/scan_in[*]}]]
 
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -repair_tns 100
-  # Sizing left 21 endpoints short in run P15's trial (-49.5 ps, into the
-  # partitions' ports); a second pass may buffer them.
+  # Sizing alone can leave endpoints short (into the partitions' ports); a
+  # second pass may buffer them.
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_gate_cloning -repair_tns 100
   timing_summary "after slew and setup repair"
 
@@ -173,8 +172,8 @@ proc repair_and_route {} {
     unset_dont_touch $port_buffers
   }
   # The platform's delay cells are free to the hold repair alone, as in
-  # the global route stage (flow/rdc_top/global_route.tcl, where they took
-  # the repair from 11,101 buffers to about 6,000 cells on run P23's tree).
+  # the global route stage (flow/rdc_top/global_route.tcl), since buffers
+  # alone need about twice as many cells.
   set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                                   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   set found {}
@@ -197,12 +196,11 @@ proc repair_and_route {} {
   # Legalisation of the new and resized cells
   # ------------------------------------------------------------
   # Unchanged cells are locked first, so that only new and resized cells
-  # move. Where they find no room among locked cells (run P15's trial: 304 of
-  # 5,183 after 2,896 hold buffers, in the crossbar and the return engines),
-  # every cell is freed and legalised again; the cells that move then have
-  # their nets routed again below. The displacement allowed is the tree
-  # stage's: with the placer's default, 3 of 87,420 cells found no site in
-  # the same trial.
+  # move. Where they find no room among locked cells (in the crossbar and
+  # the return engines, after a few thousand hold cells), every cell is
+  # freed and legalised again; the cells that move then have their nets
+  # routed again below. The displacement allowed is the tree stage's, since
+  # the placer's default window leaves a few cells without a site.
   set places_repaired [placement_of $block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -260,10 +258,9 @@ proc repair_and_route {} {
     }
   }
   puts "instances added, moved or changed: [llength $changed_insts]; nets to route again: [dict size $dirty]; wires removed: $wires"
-  # Overflow passes are capped (ROUTE_ITERATIONS). On run P15's trial the
-  # incremental route of 10,565 nets took about 50 minutes in maze routing
-  # with the router's default of 50 passes and ended with congestion; with 5
-  # it was still maze routing after 20 minutes when it was stopped.
+  # Overflow passes are capped (ROUTE_ITERATIONS): with the router's
+  # default of 50, an incremental route of about 10,000 nets spends most of
+  # an hour in maze routing.
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
     -resistance_aware -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)
 
@@ -343,9 +340,9 @@ puts "nets renamed apart from instances: $renamed"
 # Verilog as the port's bit, so that the netlist gives the port two
 # drivers. The tree stage leaves one: its chain ordering moves a scan
 # output port onto the new last flop, and the old last flop's output net,
-# which keeps its functional loads, keeps the port's name (run P25:
-# scan_out[8], on u_apb's registers; sign-off's equiv then found
-# apb_prdata[20] and two registers differing from the synthesized netlist).
+# which keeps its functional loads, keeps the port's name (scan_out[8], on
+# u_apb's registers), and sign-off's equiv then finds the registers it
+# feeds differing from the synthesized netlist.
 set port_renamed 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -4,14 +4,11 @@
 # The global router takes a hard macro's obstruction on the layer just
 # below its top routing layer as a block of the top layer as well
 # (extendObstructions in OpenROAD's GlobalRouter). The partitions are
-# obstructed up to M6, so with M7 as the top layer the router saw no M7
-# over them: 2.56 of 4.08 million M7 resources, and 93,757 overflow after
-# one pass on run P8's placement, on the routes that cross the partitions.
-# The router is therefore given the layer above the top layer as well, at
-# no capacity: M7 over the partitions is free again and no guide lies on
-# the layer above (trial on the same placement: 3.22 million M7
-# resources, 5,151 overflow after one pass, no M8 guide). The detailed
-# router keeps the top layer of the stage settings.
+# obstructed up to M6, so with M7 as the top layer the router would see no
+# M7 over them (run P8's record: 2.56 of 4.08 million M7 resources). The
+# router is therefore given the layer above the top layer as well, at no
+# capacity: M7 over the partitions is free and no guide lies on the layer
+# above. The detailed router keeps the top layer of the stage settings.
 rename set_routing_layers flow_set_routing_layers
 proc set_routing_layers {args} {
   set index [lsearch -exact $args -signal]
@@ -29,11 +26,10 @@ proc set_routing_layers {args} {
 # Scan enable buffered ahead of the first route
 # ------------------------------------------------------------
 # The functional constraints hold scan_en at 0, so no stage before this one
-# buffers it, and the first route met it as one net of 8,540 pins across
-# the die (GRT-0281 in run P8), whose tree took a share of the overflow
-# passes. The test ports are freed and the design repaired on placement
-# parasitics before the first route; the shared script's repair after it
-# then has little left to do.
+# buffers it, and unbuffered it is one net of about 8,500 pins across the
+# die. The test ports are freed and the design repaired on placement
+# parasitics before the first route, so that the route meets the enable's
+# buffer tree.
 set ::top_route_prepared 0
 source [file dirname [info script]]/../port_buffers.tcl
 
@@ -50,8 +46,8 @@ proc global_route {args} {
     set ::top_route_prepared 1
     unset_case_analysis [get_ports -quiet {scan_en test_mode}]
     unset_case_analysis [partition_scan_inputs]
-    # Ports that meet logic get a buffer (run P9's sign-off found 33, such
-    # as apb_psel and apb_pwdata[29]), which the repairs below keep.
+    # Ports that meet logic get a buffer (sign-off's port check asks for
+    # one at every port), which the repairs below keep.
     buffer_bare_ports [ord::get_db_block] BUFx4_ASAP7_75t_L $::env(CLOCK_PORTS)
     set port_buffers [get_cells -quiet port_buffer*]
     if {[llength $port_buffers]} {
@@ -108,10 +104,10 @@ proc global_route {args} {
 # Timing repair on global-route parasitics
 # ------------------------------------------------------------
 # The shared script frees the test ports before its repairs. Setup is
-# repaired with them held at their functional values again: run P10's
-# global route, timed with them free, showed -2.8 ns from the scan enable
-# port through its buffer tree into an APB register, which no functional
-# path has and which shift mode times at 100 MHz. Hold is repaired with them free, so that the
+# repaired with them held at their functional values again, since with
+# them free the worst path runs from the scan enable port through its
+# buffer tree into functional registers, which shift mode times at 100
+# MHz, not at the core clock. Hold is repaired with them free, so that the
 # shift paths into the scan inputs get their hold buffers too. With
 # ROUTE_REPAIR_TIMING = 0 the stage repairs slew, capacitance and fanout
 # only.
@@ -181,7 +177,8 @@ proc route_slew_round {round} {
 # nets inside an incremental route. On the route's own parasitics the
 # resizer has the router bring each changed net's route up to date before
 # it reads the net, and each such call runs the router's overflow count over
-# the whole grid, so the repair made no headway on the top. Here that repair
+# the whole grid, which on the top keeps the repair at its first nets for
+# tens of minutes. Here that repair
 # opens the incremental route first and reads the first route as SPEF over
 # placement estimates, as the rounds below do; the shared script's own
 # start of the incremental route is then skipped (in global_route above).
@@ -203,39 +200,30 @@ proc repair_timing {args} {
   }
   if {[lsearch -exact $args -setup] < 0} {
     # Hold repair stops with RSZ-3009 on a port whose only load is a
-    # dont_touch port buffer (run P11: sch_ready[4], after 2 h of the
-    # stage), so the port buffers are free while it runs; it only inserts.
+    # dont_touch port buffer, so the port buffers are free while it runs;
+    # it only inserts.
     set port_buffers [get_cells -quiet port_buffer*]
     if {[llength $port_buffers]} {
       unset_dont_touch $port_buffers
     }
-    # Hold is repaired on the first route's own parasitics, read back as
-    # SPEF, inside one incremental route: nets that the repair changes or
-    # adds are estimated from placement, every other net keeps its routed
+    # Hold is repaired on the route's own parasitics, read back as SPEF,
+    # inside one incremental route: nets that the repair changes or adds
+    # are estimated from placement, every other net keeps its routed
     # parasitics, and the router collects the changed nets and routes them
-    # once, after legalisation. Repair with the router updating the
-    # parasitics itself rerouted each buffer's nets as it was inserted (run
-    # P13: 3 h 40 min). Placement estimates alone, the clock wires on M5,
-    # clock the crossbar's held beats about 100 ps earlier than the route
-    # does (run P23's tree database, fast corner: u_xbar/g_port[1].hold_tag
-    # [38] at 312.7 ps against 413.9 ps; hold with the test ports free
-    # -31.8 ps on the estimate, -71.1 ps on the route), since the clock
-    # nets between the SRAMs and under the partitions go round them once
-    # routed; a repair on such estimates left -117.4 ps on the route (run
-    # P20). Placement estimates for the data nets with routed clock nets
-    # read -194.0 ps, the data being faster on estimates than routed.
+    # once, after legalisation (on the route's own parasitics the router
+    # would route each buffer's nets again as it is inserted). The route,
+    # not the placement estimate, is read because the routed clock nets go
+    # round the staging SRAMs and the partitions and reach the crossbar's
+    # registers later than the tree's estimate has them.
     set index [lsearch -exact $args -hold_margin]
     if {$index < 0} {
       error "repair_timing -hold: no -hold_margin in '$args'"
     }
     lset args [expr {$index + 1}] $::env(ROUTE_HOLD_MARGIN)
     # The platform's delay cells (HB1xp67 to HB4xp67, LVT) are free to the
-    # hold repair alone. With BUFx2 only, a trial in run P23's record
-    # needed 11,101 buffers for +20 ps, and legalisation then failed beside
-    # the staging SRAMs (DPL-0036), as did run P23's repair on estimates
-    # with 15,757; with the delay cells the repair reported 7,014 and the
-    # database then held 6,242 new HB4xp67 cells, and it legalised. Each is
-    # one library cell for each corner.
+    # hold repair alone: with buffers only, the repair needs about twice as
+    # many cells, which fail legalisation beside the staging SRAMs (run
+    # P23's record). Each is one library cell for each corner.
     set delay_names {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
     set delay_cells [get_lib_cells $delay_names]
     set found {}
