@@ -62,12 +62,13 @@ The top's flow of the current commit, from the tree stage on:
   slew, setup and hold repair on it, an incremental route of the changed
   nets, a detailed route, fill, supplies and net names.
 
-Run P31 laid the top out with it from an empty build folder and got as far
-as the detailed route: the global route stage finished (1 h 43 min) with
+Run P31 laid the top out with it (the flow of commit 4ea831d; later commits
+change only comments, records and documents there) from an empty build
+folder and got as far as the detailed route: the global route stage finished (1 h 43 min) with
 setup -2,286.9 ps and hold -155.6 ps (test ports free), 869 slew and 70
 capacitance misses, and 91 congested cells south of the third partition;
-its hold round (6,142 delay cells) and its slew round each left the route
-congested and with more misses than they found. The detailed route had
+its hold round (6,142 delay cells) left the route congested, and its slew
+round left more misses (869 and 70) than it found (812 and 52). The detailed route had
 33,778 violations after its first pass and did not finish within the
 session (26,139 at 30% of its first optimization pass), so the ECO stage,
 the GDS and sign-off did not run on it. The grid's mend of the VDD drop (M8 and M9 straps, M7 pairs on
