@@ -42,8 +42,8 @@ P29 and P30. The global route stage took 1 h 43 min:
      - setup -2,714.1 ps, hold -127.1 ps (test ports free); 1,862 slew
        and 0 capacitance misses on the route
    * - First repair (the mended one)
-     - 698 nets over the slew limit, 620 buffers, 73 resized; about 6
-       minutes
+     - 698 nets over the slew limit, 620 buffers, 73 resized; it
+       finished, where the two tries before the mend did not
    * - Setup repair (test ports held)
      - -96.2 ps (28 endpoints) to +10.0 ps: 48 buffers, 240 resized, 5
        cloned
@@ -65,8 +65,8 @@ No overflow-free route reached the detailed route: ``make
 top-detail_route`` started at 09:02 on the stage's congested route (eight
 threads). Its first pass ended at 10:33 with 33,778 violations (run P25:
 32,695); its first optimization pass had reached 30% with 26,139
-violations at 11:12 (run P25 had 7,651 after that pass), and the route
-did not finish within the session. So the ECO stage, the GDS and sign-off
+violations at 11:12 and 70% with 17,618 at 12:00 (run P25 had 7,651 after
+that pass), and the route did not finish within the session. So the ECO stage, the GDS and sign-off
 did not run on this layout, and the run gives no sign-off figure.
 
 The partition's run (six threads) had reached its detailed route (4,107

@@ -70,7 +70,7 @@ capacitance misses, and 91 congested cells south of the third partition;
 its hold round (6,142 delay cells) left the route congested, and its slew
 round left more misses (869 and 70) than it found (812 and 52). The detailed route had
 33,778 violations after its first pass and did not finish within the
-session (26,139 at 30% of its first optimization pass), so the ECO stage,
+session (17,618 at 70% of its first optimization pass), so the ECO stage,
 the GDS and sign-off did not run on it. The grid's mend of the VDD drop (M8 and M9 straps, M7 pairs on
 each partition's centre line) has not been read by sign-off's ir check on a
 layout.
